@@ -1,0 +1,152 @@
+.. ==========================================================================
+.. interface.rst : ports, registers and their behaviour
+.. ==========================================================================
+
+==================================
+``mlseg`` Ports and Registers
+==================================
+
+1 Ports
+=======
+
+The block has the ports below. Directions are seen from the block. The
+external delay is the budget outside the block, counted from the mean clock
+arrival at the block's registers.
+
+=====================  ====  =====  ===========  =======  ===============
+Port                   Dir   Width  Clock        Edge     External delay
+=====================  ====  =====  ===========  =======  ===============
+``clk``                in    1                   north
+``axi_clk``            in    1                   north
+``rst_n``              in    1      async        north
+``axi_rst_n``          in    1      async        north
+``vec_valid``          in    1      ``clk``      west     3.5 ns
+``vec_ready``          out   1      ``clk``      west     3.5 ns
+``vec_data``           in    32     ``clk``      west     3.5 ns
+``lbl_valid``          out   1      ``clk``      east     3.9 ns
+``lbl_ready``          in    1      ``clk``      east     3.9 ns
+``lbl_data``           out   48     ``clk``      east     3.9 ns
+``s_axi_awvalid``      in    1      ``axi_clk``  north    8.7 ns
+``s_axi_awready``      out   1      ``axi_clk``  north    8.7 ns
+``s_axi_awaddr``       in    8      ``axi_clk``  north    8.7 ns
+``s_axi_wvalid``       in    1      ``axi_clk``  north    8.7 ns
+``s_axi_wready``       out   1      ``axi_clk``  north    8.7 ns
+``s_axi_wdata``        in    32     ``axi_clk``  north    8.7 ns
+``s_axi_wstrb``        in    4      ``axi_clk``  north    8.7 ns
+``s_axi_bvalid``       out   1      ``axi_clk``  north    8.7 ns
+``s_axi_bready``       in    1      ``axi_clk``  north    8.7 ns
+``s_axi_bresp``        out   2      ``axi_clk``  north    8.7 ns
+``s_axi_arvalid``      in    1      ``axi_clk``  north    8.7 ns
+``s_axi_arready``      out   1      ``axi_clk``  north    8.7 ns
+``s_axi_araddr``       in    8      ``axi_clk``  north    8.7 ns
+``s_axi_rvalid``       out   1      ``axi_clk``  north    8.7 ns
+``s_axi_rready``       in    1      ``axi_clk``  north    8.7 ns
+``s_axi_rdata``        out   32     ``axi_clk``  north    8.7 ns
+``s_axi_rresp``        out   2      ``axi_clk``  north    8.7 ns
+``scan_en``            in    1      static       north
+``test_mode``          in    1      static       north
+``scan_in``            in    8      ``clk``      north    shift mode only
+``scan_out``           out   8      ``clk``      north    shift mode only
+=====================  ====  =====  ===========  =======  ===============
+
+``scan_en`` and ``test_mode`` are held low in functional operation.
+
+2 Streams
+=========
+
+Both streams transfer a beat on a rising ``clk`` edge at which valid and ready
+are both high. Once valid is high it stays high with stable data until the
+transfer, except that a core reset clears ``lbl_valid`` (section 5). Ready may
+rise and fall at any time and never waits for valid.
+
+The formats of ``vec_data`` and ``lbl_data`` are given in the specification,
+sections 2.1 and 2.2. Labels leave in the order of the input blocks, one label
+for each block that the input port places (filler blocks included, discarded
+beats excluded), and no label is lost or repeated under back-pressure.
+
+3 Register bus
+==============
+
+The register bus is an AXI4-Lite slave with 32-bit data and 8-bit byte
+addresses, clocked by ``axi_clk``. Address bits [1:0] are ignored. A write's
+address and data may arrive in either order or together, and one write and one
+read are handled at a time. ``s_axi_wstrb`` selects the bytes written.
+
+A response is ``OKAY`` (0) for an address in the map below and ``SLVERR`` (2)
+for any other address. A read of an unmapped address returns 0, and a write to
+one changes nothing. A write to a read-only register, or to read-only bits,
+changes nothing and is answered ``OKAY``.
+
+3.1 Register map
+----------------
+
+The register map is given below. Reserved bits read as 0.
+
+=======  ===============  ======  ============================================  ===========
+Offset   Name             Access  Fields                                        Reset
+=======  ===============  ======  ============================================  ===========
+0x00     ``ID``           RO      [31:16] 0x4D4C, [15:8] revision 1,            0x4D4C0105
+                                  [7:0] ``STAGES``
+0x04     ``WEIGHT``       RW      [7:0] neighbour weight ``W``                  0x00000010
+0x08     ``MIN_RUN``      RW      [3:0] minimum run ``M``                       0x00000002
+0x0C     ``THRESHOLD``    RW      [5:0] ``CONF_MIN``, statistics confidence     0x00000001
+                                  minimum
+0x10     ``STATUS``       mixed   [0] ``PROTOCOL_ERROR`` (W1C),                 0x00000000
+                                  [1] ``INIT_DONE`` (RO),
+                                  [24:16] ``ROW_BLOCKS`` (RO)
+0x14     ``FIELD_COUNT``  RO      [15:0] fields whose last label has been       0x00000000
+                                  transferred at the label port, modulo 65,536
+=======  ===============  ======  ============================================  ===========
+
+``ROW_BLOCKS`` is the learned row length ``L``, or 0 until the first row after a
+core reset has been framed. ``INIT_DONE`` is 1 once the initialization after
+a core reset is complete. ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS`` and
+``FIELD_COUNT`` are held in the core, so a core reset clears them and a
+register-file reset does not.
+
+4 Concurrent requests
+=====================
+
+Where two requests meet on one register or resource, the outcome is as given
+in the table below.
+
+=============================================  =======================================================
+Case                                           Outcome
+=============================================  =======================================================
+Write and read of one register complete        the read returns the value before the write
+their handshakes in the same ``axi_clk`` cycle
+Write of 1 to ``PROTOCOL_ERROR`` in the cycle  the bit stays set (the new error wins)
+in which a new error is detected
+Configuration write during the field's copy    the copy takes the value held before the write; the
+(the edge at which the field enters stage 1)   write is seen by the next field
+Status read while the core is in reset         ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS`` and
+                                               ``FIELD_COUNT`` read 0
+Status read in the cycle in which the core     the read returns the value held on the ``axi_clk`` edge
+reset is asserted or released                  that completes the AR handshake, either before or after
+                                               the reset; each field is one or the other
+``lbl_ready`` low at a field boundary          the cascade stops with both fields in it; labels of both
+                                               fields leave in order once it rises
+Region-row pass against the stream's           the stream's statistics update and the table readers
+statistics and table accesses                  have fixed slots or priority, and the pass works on other
+                                               addresses; results do not depend on the order
+Two table readers due in the same cycle        each has its own slot; the order is free and has no
+                                               effect on labels
+=============================================  =======================================================
+
+5 Resets seen at the ports
+==========================
+
+While ``rst_n`` is low and during the initialization after it, ``vec_ready``
+and ``lbl_valid`` are low, and ``lbl_data`` is not defined. A block whose beat
+was accepted before the reset produces no label. The first beat after the
+initialization must carry ``sof``, and the first field after a core reset
+starts with the initial table of the specification, section 5.4.
+
+While ``axi_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer
+whose address or data handshake completed before the reset gets no response.
+The configuration registers return to their reset values.
+
+The minimum reset lengths and the waits after each release are in the
+specification, section 8.2. Both resets may be asserted together or apart, in
+any order, and each may be asserted in any cycle of a transfer.
