@@ -1,0 +1,139 @@
+.. ==========================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. ==========================================================================
+
+=============
+Design Review
+=============
+
+1 Findings
+==========
+
+The plan was read by reviewers who had only the requirements and the plan,
+and who worked concrete cases through it. The table below lists each fault
+that they could show, with its fix and the test or run that covers it. Bench
+runs are named as in ``design.json`` (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - No end-of-field marker, so the last rows of a field wait in the cascade
+       for the next field's first beat, about 9 ms after the sixth field of a
+       frame, and a single small field never leaves.
+     - serious
+     - ``eof`` in ``vec_data`` bit 31; padded drain when the input is empty
+       after it (specification, section 6.2).
+     - ``test=drain`` (latency bound and a lone small field)
+   * - R2
+     - Holding the input through drain and pass makes the field period about
+       145,600 cycles and ties it to the stage count.
+     - serious
+     - Fields back to back, field bit in every word, neighbours of another
+       field absent, table and configuration selected by field, passes during
+       the stream.
+     - ``test=workload`` (``FIGURE field_cycles`` and
+       ``field_period_cycles``, both bounded at 129,600)
+   * - R3
+     - Prefetch across the table swap returns the old table's region 0, so the
+       first 32 blocks of each field use stale vectors.
+     - minor
+     - Readers select the table by the field bit of the block they handle.
+     - ``test=workload`` (every label of the second field checked against the
+       model)
+   * - R4
+     - Statistics macros are never cleared, so after power-up, scan or a core
+       reset in mid-field the first pass adds onto old or random words.
+     - serious
+     - Initialization after the reset writes both tables, clears the
+       statistics and writes code 3 into the line buffers, with ``vec_ready``
+       low (section 8.2).
+     - ``test=core_reset``; gate-level runs from random and all-ones starts
+   * - R5
+     - Row lengths that are not multiples of 32 outrun the table prefetch and
+       the statistics read-modify-write; very short rows put a line buffer's
+       read and write of one column in one cycle.
+     - serious
+     - Legal row lengths are multiples of 32 from 32 to 480, at least 33 rows;
+       other geometry is a protocol error with the outcome of section 3.3.
+     - ``test=geometry`` (32, 64 and 480 blocks a row), ``test=protocol``
+   * - R6
+     - A reset of one domain asserts asynchronously while the other runs, so
+       register outputs and the copy strobe can change inside the other
+       domain's setup window.
+     - serious
+     - Every flip-flop takes its domain's synchronized reset, asserted and
+       released on a clock edge (section 8.2).
+     - ``test=reset_sweep``, ``test=resets``; recovery and removal in timing
+       sign-off
+   * - R7
+     - At 51% overall the stage channels are about 75% full and tile A1 about
+       95%, while the table tile and the bands are about 30% full.
+     - serious
+     - Density budget per region with each stage channel at most 65% in the
+       final revision; input port reduced to the skid buffer; register file in
+       the table tile; channels about 223 um.
+     - Placement run with the per-region density report under ``runs/``; the
+       floorplan check in CI
+   * - R8
+     - The cell budget leaves out about 3,300 tied macro inputs, reset and
+       scan-enable trees and hold cells; imbalance between the two clock trees
+       adds hold padding on every crossing bit.
+     - minor
+     - One tie cell per eight pins; flow-added cells raised to 4,500; hold
+       cells planned on every macro input; trees balanced within 200 ps.
+     - First synthesis and placement: cell counts by kind under ``runs/``
+   * - R9
+     - Figures off: macro share, table and statistics read times, the SRAMs'
+       fast corner and the street coordinates.
+     - minor
+     - Corrected in the specification.
+     - None needed beyond the runs above
+   * - R10
+     - One field bit cannot tell padding or stale line-buffer words from real
+       neighbours: after an idle gap, the next field's first row finds padding
+       with a matching bit and counts an upper row that does not exist; a core
+       reset leaves old words with a matching bit.
+     - serious
+     - Code 3 marks a word that is not a block. Padding carries it, stages
+       pass it unchanged, neighbours with it are absent, and initialization
+       writes it into every line-buffer word (sections 2.3 and 5.4).
+     - ``test=drain`` (a field after an idle gap), ``test=core_reset``
+   * - R11
+     - Neighbour agreement and the run rule compare layer numbers, whose
+       meaning differs between regions, so background blocks along a region
+       border are pulled into the foreground.
+     - serious
+     - The word carries the plane (background or foreground); the layer index
+       is formed from the region's depth bit only for vector selection,
+       statistics and the label (sections 2.3 and 4.2).
+     - ``test=random`` and ``test=config`` against the model
+   * - R12
+     - A narrower field directly behind a wider one leaves the wider field's
+       last row undecided, or misaligns the rows of the narrower one.
+     - serious
+     - The row length is learned once after a core reset and fixed until the
+       next; a different row length is a protocol error whose rows are
+       completed with filler blocks (section 3).
+     - ``test=protocol``, ``test=geometry``
+   * - R13
+     - After a short field, a taller one reads table entries two fields old in
+       the region rows that the short field did not reach.
+     - serious
+     - At the end of a field the unreached region rows are copied into the
+       other table (section 5.3).
+     - ``test=geometry`` (heights 270, 64 and 270)
+   * - R14
+     - An asynchronous reset clears the flip-flops behind ``vec_ready`` and
+       ``lbl_valid`` at any time in a cycle, inside the neighbours' setup
+       window, which neither timing nor zero-delay simulation shows.
+     - serious
+     - Every flip-flop that drives a port takes the synchronized reset, so the
+       handshake outputs change only on a clock edge (section 8.2).
+     - Recovery and removal checks in timing sign-off; ``test=resets``
