@@ -114,11 +114,13 @@ in the table below.
 Case                                           Outcome
 =============================================  =======================================================
 Write and read of one register complete        the read returns the value before the write
-their handshakes in the same ``axi_clk`` cycle
+their handshakes in one ``axi_clk`` cycle
 Write of 1 to ``PROTOCOL_ERROR`` in the cycle  the bit stays set (the new error wins)
 in which a new error is detected
 Configuration write during the field's copy    the copy takes the value held before the write; the
 (the edge at which the field enters stage 1)   write is seen by the next field
+Register-file reset reaching the registers     the field takes either the values before the reset or
+on the edge of a field's copy                  the reset values; the order is free
 Status read while the core is in reset         ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS`` and
                                                ``FIELD_COUNT`` read 0
 Status read in the cycle in which the core     the read returns the value held on the ``axi_clk`` edge
