@@ -512,8 +512,8 @@ and 260 ps of setup uncertainty. They set where registers must sit.
 =============================  ========================================  ===========================================
 Path                           Budget                                    Plan
 =============================  ========================================  ===========================================
-Line-buffer read               6.56 to 6.70 ns of 8.695 ns, about 1.2 ns  data straight into a register beside the pins
-                               left
+Line-buffer read               6.56 to 6.70 ns of 8.695 ns, about       data straight into a register beside the pins
+                               1.2 ns left
 Table and statistics reads     5.15 to 5.57 ns, about 2.5 ns left        same
 SRAM input hold                0.85 ns address, 1.03 ns data (slow);     about two hold cells on each timed input
                                0.34 and 0.40 ns (fast)
