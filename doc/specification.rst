@@ -509,20 +509,20 @@ the interface description.
 The budgets below are derived for the slow corner (1.08 V, 125 C) with 5% OCV
 and 260 ps of setup uncertainty. They set where registers must sit.
 
-=============================  ========================================  ===========================================
-Path                           Budget                                    Plan
-=============================  ========================================  ===========================================
-Line-buffer read               6.56 to 6.70 ns of 8.695 ns, about       data straight into a register beside the pins
-                               1.2 ns left
-Table and statistics reads     5.15 to 5.57 ns, about 2.5 ns left        same
-SRAM input hold                0.85 ns address, 1.03 ns data (slow);     about two hold cells on each timed input
-                               0.34 and 0.40 ns (fast)
-Vector input                   3.5 ns outside, 4.9 ns inside             skid buffer within 100 um of the west pins
-Label output                   3.9 ns outside, 4.5 ns inside             output FIFO register drives the east pins
-Register bus                   8.7 ns outside of 17.39 ns                registered beside the north pins
-Decision loop                  one cycle                                 precomputed candidates, select only
-Advance enable and broadcast   one cycle over up to 2.3 mm               registered copies beside each tile's gate
-=============================  ========================================  ===========================================
+============================  =====================================  =============================================
+Path                          Budget                                 Plan
+============================  =====================================  =============================================
+Line-buffer read              6.56 to 6.70 ns of 8.695 ns,           data straight into a register beside the pins
+                              about 1.2 ns left
+Table and statistics reads    5.15 to 5.57 ns, about 2.5 ns left     same
+SRAM input hold               0.85 ns address, 1.03 ns data (slow);  about two hold cells on each timed input
+                              0.34 and 0.40 ns (fast)
+Vector input                  3.5 ns outside, 4.9 ns inside          skid buffer within 100 um of the west pins
+Label output                  3.9 ns outside, 4.5 ns inside          output FIFO register drives the east pins
+Register bus                  8.7 ns outside of 17.39 ns             registered beside the north pins
+Decision loop                 one cycle                              precomputed candidates, select only
+Advance enable and broadcast  one cycle over up to 2.3 mm            registered copies beside each tile's gate
+============================  =====================================  =============================================
 
 11 Floorplan
 ============
