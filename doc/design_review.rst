@@ -60,7 +60,7 @@ runs are named as in ``design.json`` (``test=NAME``).
        the statistics read-modify-write; very short rows put a line buffer's
        read and write of one column in one cycle.
      - serious
-     - Legal row lengths are multiples of 32 from 32 to 480, at least 33 rows;
+     - Legal row lengths are multiples of 32 from 32 to 480, at least 48 rows;
        other geometry is a protocol error with the outcome of section 3.3.
      - ``test=geometry`` (32, 64 and 480 blocks a row), ``test=protocol``
    * - R6
@@ -137,3 +137,15 @@ runs are named as in ``design.json`` (``test=NAME``).
      - Every flip-flop that drives a port takes the synchronized reset, so the
        handshake outputs change only on a clock edge (section 8.2).
      - Recovery and removal checks in timing sign-off; ``test=resets``
+   * - R15
+     - With fields of 33 rows, field ``n``'s pass of region row 0 cannot end
+       before field ``n + 1`` prefetches region 0: the pass starts only once
+       row 31 has left the last stage, about ``(32 + STAGES) * L`` cycles into
+       field ``n``, so the next field reads a stale entry.
+     - serious
+     - The minimum field height is derived from that race and set at 48 rows
+       (specification, section 8.3); statistics of region row 0 are kept
+       apart by field bit, so that a short field's last pass and the next
+       field's first runs never meet on one word.
+     - ``test=workload`` (a 48-row field right before a full one),
+       ``test=geometry``, ``test=config``

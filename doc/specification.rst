@@ -148,7 +148,7 @@ Bits       Field      Meaning
 
 A field is a raster of rows of ``L`` blocks. ``L`` is a multiple of 32 from 32
 to 480 and stays the same from one core reset to the next. A field has ``H``
-rows, with 33 <= ``H`` <= 270 (section 8.3 derives the minimum). A region is
+rows, with 48 <= ``H`` <= 270 (section 8.3 derives the minimum). A region is
 32 x 32 blocks, and the region of the block in row ``r`` and column ``c`` is
 ``(r / 32) * 15 + (c / 32)``, so region numbers run from 0 to 134 whatever
 ``L`` is.
@@ -176,7 +176,7 @@ Because its confidence is 0, it never enters the statistics (section 5.1).
 
 Every case below is a protocol error. It sets the sticky bit
 ``STATUS.PROTOCOL_ERROR`` and has the outcome given. The output always
-carries whole rows of ``L`` labels and fields of 33 to 270 rows, so the
+carries whole rows of ``L`` labels and fields of 48 to 270 rows, so the
 interpolator never loses its place.
 
 ============================================  ======================================================
@@ -189,19 +189,19 @@ beat without ``sof`` while no field open      the beat is discarded
 no ``eor`` on the beat at column ``L - 1``    the row ends there anyway
 ``eof`` without ``eor``, or not at the        the row is completed with filler blocks and the field
 last column                                   is closed
-field closed with fewer than 33 rows          filler rows are added up to 33 rows
+field closed with fewer than 48 rows          filler rows are added up to 48 rows
 row 269 ends without ``eof``                  the field ends there
 first row longer than 480 blocks              ``L`` is 480, then as a missing ``eor``
 ============================================  ======================================================
 
 Closing a field means completing the current row with filler blocks, if it is
-partly sent, and adding filler rows up to 33 rows. The field's last label
+partly sent, and adding filler rows up to 48 rows. The field's last label
 carries ``eof``. When a ``sof`` arrives at column 0 of an open field that
-already has 33 rows or more, nothing is added and ``eof`` goes on the block
+already has 48 rows or more, nothing is added and ``eof`` goes on the block
 that ended the previous row. The input port holds the last block of each row
 until the next beat shows whether it carries ``sof``, so that the mark can
 still be made. An ``eof`` on a legal position (the beat at column ``L - 1``
-of a row 32 or later) ends the field with no error. ``vec_ready`` is low while
+of a row 47 or later) ends the field with no error. ``vec_ready`` is low while
 the port sends filler blocks.
 
 4 Relabel stage
@@ -472,15 +472,25 @@ file is in reset.
 8.3 Minimum field height
 ------------------------
 
-Field ``n``'s last region row reaches its pass only after its last row has left
-the last stage, about ``STAGES * (L + 10)`` cycles after the last beat, and the
-pass and the end-of-field copy take at most about 1,800 cycles more. Field
-``n + 1`` first reads that region row's entry when its own row ``32k - 1``
-enters stage 1, which is at least ``31 * L`` cycles after its first beat. For
-``k >= 1`` this is later than the pass for every legal ``L``. The first region
-row (``k = 0``) of field ``n + 1`` reads entries written during field ``n``,
-which needs field ``n`` to reach a second region row. A field therefore needs
-at least 33 rows.
+A field is labelled from the table that the previous field's passes wrote, so
+each of those passes must end before the next field reads the region row it
+writes. Region row 0 binds. Field ``n``'s pass of region row 0 starts once
+the field's row 31 has left the last stage, ``(32 + STAGES) * L + STAGES * K``
+cycles after the field's first beat, and takes up to ``T`` cycles (about
+1,550 at ``L`` = 480 and 170 at ``L`` = 32). Stage 1 of field ``n + 1``
+prefetches region 0 when its centre row starts its last run of 32 blocks,
+``(H + 1) * L - 32`` cycles after field ``n``'s first beat. The pass must
+come first::
+
+    H >= 31 + STAGES + (STAGES * K + T + 32) / L
+
+With ``STAGES`` = 6 and ``K`` = 10 this gives 46 rows at ``L`` = 32 and 41
+rows at ``L`` = 480. The minimum is set at 48 rows, which keeps at least two
+rows of margin at every legal stage count and row length. The later region
+rows follow with a margin of 32 rows, since field ``n + 1`` reads region row
+``k`` about ``32 * k * L`` cycles after its start, while field ``n``'s pass of
+that row ends at most about ``STAGES * (L + 10) + 1,800`` cycles after field
+``n``'s last beat.
 
 8.4 Modes
 ---------

@@ -331,7 +331,7 @@ def random_settings(rng):
 def case_workload():
     case = Case("workload")
     scene = wide_scene(11)
-    for index, height in enumerate((33, 270, 33)):
+    for index, height in enumerate((48, 270, 48)):
         case.field(scene.payload(index, height))
     case.settle()
     case.read(ADDR_ID)
@@ -341,7 +341,7 @@ def case_workload():
 def case_stalls():
     case = Case("stalls")
     scene = narrow_scene(64, 12)
-    heights = (33, 40, 36, 33)
+    heights = (48, 55, 51, 48)
     for index, height in enumerate(heights):
         rows = field_rows(scene.payload(index, height))
         if index == 1:
@@ -374,14 +374,14 @@ def case_geometry():
     case.read(ADDR_STATUS)
     case.read(ADDR_FIELD_COUNT)
     scene = narrow_scene(64, 14)
-    case.field(scene.payload(0, 33))
-    case.field(scene.payload(1, 33))
+    case.field(scene.payload(0, 48))
+    case.field(scene.payload(1, 48))
     case.settle()
 
     # L = 480, learned from a first row of 490 beats
     case.core_reset()
     scene = wide_scene(15)
-    payload = scene.payload(0, 34)
+    payload = scene.payload(0, 49)
     first = [int(value) for value in payload[0]] + [int(value) for value in payload[1][:10]]
     first[0] |= SOF
     first[-1] |= EOR
@@ -393,9 +393,9 @@ def case_geometry():
 def case_drain():
     case = Case("drain")
     scene = narrow_scene(64, 16)
-    case.field(scene.payload(0, 40))
+    case.field(scene.payload(0, 55))
     case.gap(3000)
-    case.field(scene.payload(1, 33))
+    case.field(scene.payload(1, 48))
     case.gap(3000)
     case.settle()
     return case
@@ -412,26 +412,26 @@ def case_protocol():
     case.beats(stray[0][:3])
     case.settle()
 
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
 
     # eor before column L - 1 on row 5
-    rows = field_rows(scene.payload(next(index), 33))
+    rows = field_rows(scene.payload(next(index), 48))
     rows[5] = rows[5][:21]
     rows[5][-1] |= EOR
     case.beats(flatten(rows))
     case.settle()
 
     # no eor at column L - 1 on row 7
-    rows = field_rows(scene.payload(next(index), 34))
+    rows = field_rows(scene.payload(next(index), 49))
     rows[7][-1] &= ~EOR
     case.beats(flatten(rows))
     case.settle()
 
-    # eof without eor in the middle of row 40
-    rows = field_rows(scene.payload(next(index), 41))
-    rows[40] = rows[40][:12]
-    rows[40][-1] |= EOF
+    # eof without eor in the middle of row 55
+    rows = field_rows(scene.payload(next(index), 56))
+    rows[55] = rows[55][:12]
+    rows[55][-1] |= EOF
     case.beats(flatten(rows))
     case.settle()
 
@@ -440,47 +440,47 @@ def case_protocol():
     case.beats(flatten(rows))
     case.settle()
 
-    # eof at column L - 1 without eor on row 35
-    rows = field_rows(scene.payload(next(index), 36))
+    # eof at column L - 1 without eor on row 50
+    rows = field_rows(scene.payload(next(index), 51))
     rows[-1][-1] &= ~EOR
     case.beats(flatten(rows))
     case.settle()
 
-    # eof with eor at column 10 of row 33
-    rows = field_rows(scene.payload(next(index), 34))
-    rows[33] = rows[33][:11]
-    rows[33][-1] |= EOR | EOF
+    # eof with eor at column 10 of row 48
+    rows = field_rows(scene.payload(next(index), 49))
+    rows[48] = rows[48][:11]
+    rows[48][-1] |= EOR | EOF
     case.beats(flatten(rows))
     case.settle()
 
     # sof inside an open field in the middle of row 10
-    rows = field_rows(scene.payload(next(index), 33))
+    rows = field_rows(scene.payload(next(index), 48))
     rows[10] = rows[10][:5]
     case.beats(flatten(rows[:11]))
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
 
-    # sof at the start of row 40 of an open field
-    rows = field_rows(scene.payload(next(index), 41))
-    case.beats(flatten(rows[:40]))
-    case.field(scene.payload(next(index), 33))
+    # sof at the start of row 55 of an open field
+    rows = field_rows(scene.payload(next(index), 56))
+    case.beats(flatten(rows[:55]))
+    case.field(scene.payload(next(index), 48))
     case.settle()
 
     # beats after a closed field without sof, then a legal field
-    rows = field_rows(scene.payload(next(index), 33))
-    case.field(scene.payload(next(index), 33))
+    rows = field_rows(scene.payload(next(index), 48))
+    case.field(scene.payload(next(index), 48))
     rows[0][0] &= ~SOF
     case.beats(rows[0][:9])
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
 
     # L learned from an eor at column 40 and rounded up to 64
     case.core_reset()
     scene = narrow_scene(64, 18)
-    payload = scene.payload(next(index), 33)[:, :41]
+    payload = scene.payload(next(index), 48)[:, :41]
     case.field(payload)
     case.settle()
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
     return case
 
@@ -489,7 +489,7 @@ def case_core_reset():
     case = Case("core_reset")
     scene = narrow_scene(64, 19)
     case.write_config(20, 3, 4)
-    case.field(scene.payload(0, 40))
+    case.field(scene.payload(0, 55))
 
     # reset inside region row 1 of a field, beats go on at once
     rows = field_rows(scene.payload(1, 60))
@@ -498,14 +498,14 @@ def case_core_reset():
 
     narrow = narrow_scene(32, 20)
     case.field(narrow.payload(0, 40))
-    case.field(narrow.payload(1, 33))
+    case.field(narrow.payload(1, 48))
     case.settle()
 
     # reset while the last field drains
-    case.field(narrow.payload(2, 33))
+    case.field(narrow.payload(2, 48))
     case.core_reset(5)
-    case.field(scene.payload(2, 33))
-    case.field(scene.payload(3, 33))
+    case.field(scene.payload(2, 48))
+    case.field(scene.payload(3, 48))
     case.settle()
     case.read_config()
     return case
@@ -517,23 +517,23 @@ def case_bus_reset():
     case.write_config(40, 5, 10)
     case.read_config()
 
-    rows = field_rows(scene.payload(0, 33))
+    rows = field_rows(scene.payload(0, 48))
     case.beats(flatten(rows[:12]))
     case.regfile_reset()
     case.beats(flatten(rows[12:]))
 
-    rows = field_rows(scene.payload(1, 33))
+    rows = field_rows(scene.payload(1, 48))
     case.beats(flatten(rows[:9]))
     case.write(ADDR_WEIGHT, 3)
     case.beats(flatten(rows[9:]))
     case.wait_idle()
     case.read_config()
 
-    case.field(scene.payload(2, 33))
+    case.field(scene.payload(2, 48))
     case.wait_idle()
     case.regfile_reset()
     case.read_config()
-    case.field(scene.payload(3, 33))
+    case.field(scene.payload(3, 48))
     case.settle()
     return case
 
@@ -548,16 +548,16 @@ def case_resets():
         case.write_config(*random_settings(rng))
 
     def stopped_field(first_row=0):
-        height = int(rng.integers(33, 48))
+        height = int(rng.integers(48, 64))
         stop = int(rng.integers(first_row * 32 + 1, height * 32))
         case.beats(flatten(field_rows(scene.payload(next(index), height)))[:stop])
 
     # core reset alone
     random_config()
-    case.field(scene.payload(next(index), int(rng.integers(33, 48))))
+    case.field(scene.payload(next(index), int(rng.integers(48, 64))))
     stopped_field()
     case.core_reset(4)
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
 
     # register-file reset alone, inside a field
@@ -567,7 +567,7 @@ def case_resets():
     row = case.model.current_row()
     case.regfile_reset(4)
     case.beats(flatten(rows[row:]))
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
     case.read_config()
 
@@ -576,17 +576,17 @@ def case_resets():
     stopped_field(CONFIG_ROW)
     case.regfile_reset(4)
     case.core_reset(4)
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
     case.read_config()
 
     # both, core first
     random_config()
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     stopped_field()
     case.core_reset(4)
     case.regfile_reset(4)
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
     case.read_config()
     return case
@@ -600,19 +600,19 @@ def case_reset_sweep():
 
     # core reset around the configuration copy of a field
     for cycles in range(8):
-        case.beat(flatten(field_rows(scene.payload(next(index), 33)))[0])
+        case.beat(flatten(field_rows(scene.payload(next(index), 48)))[0])
         if cycles:
             case.gap(cycles)
         case.core_reset(4)
     for count in range(2, 7):
-        case.beats(flatten(field_rows(scene.payload(next(index), 33)))[:count])
+        case.beats(flatten(field_rows(scene.payload(next(index), 48)))[:count])
         case.core_reset(4)
     for count in range(4):
-        case.field(scene.payload(next(index), 33))
-        case.beats(flatten(field_rows(scene.payload(next(index), 33)))[:count + 1])
+        case.field(scene.payload(next(index), 48))
+        case.beats(flatten(field_rows(scene.payload(next(index), 48)))[:count + 1])
         case.core_reset(4)
-    case.field(scene.payload(next(index), 33))
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
+    case.field(scene.payload(next(index), 48))
     case.settle()
     case.read_config()
 
@@ -622,7 +622,7 @@ def case_reset_sweep():
     case.wait_for_init()
     for delay in range(5):
         case.write_config(200, 9, 40)
-        words = flatten(field_rows(still_payload(32, 33, 100 + delay)))
+        words = flatten(field_rows(still_payload(32, 48, 100 + delay)))
         case.beat(words[0])
         if delay:
             case.gap(delay)
@@ -630,7 +630,7 @@ def case_reset_sweep():
         case.beats(words[1:])
         case.wait_idle()
         case.read_config()
-    case.field(scene.payload(next(index), 33))
+    case.field(scene.payload(next(index), 48))
     case.settle()
     return case
 
@@ -663,11 +663,11 @@ def case_bus():
     case.write(ADDR_WEIGHT, 0x00000118)
     case.read(ADDR_WEIGHT)
 
-    case.field(scene.payload(0, 33))
+    case.field(scene.payload(0, 48))
     case.settle()
 
     # W1C needs a one in bit 0
-    rows = field_rows(scene.payload(1, 33))
+    rows = field_rows(scene.payload(1, 48))
     rows[3] = rows[3][:9]
     rows[3][-1] |= EOR
     case.beats(flatten(rows))
@@ -678,12 +678,12 @@ def case_bus():
     case.write(ADDR_STATUS, 1)
     case.read(ADDR_STATUS)
 
-    rows = field_rows(scene.payload(2, 33))
+    rows = field_rows(scene.payload(2, 48))
     case.beats(flatten(rows[:10]))
     case.write(ADDR_WEIGHT, 0x21)
     case.read(ADDR_WEIGHT)
     case.beats(flatten(rows[10:]))
-    case.field(scene.payload(3, 33))
+    case.field(scene.payload(3, 48))
     case.settle()
     case.read(ADDR_ID)
     return case
@@ -703,7 +703,7 @@ def case_config():
     case.write_config(*settings[0])
     for index, setting in enumerate(settings):
         following = settings[index + 1] if index + 1 < len(settings) else None
-        rows = field_rows(scene.payload(index, 33))
+        rows = field_rows(scene.payload(index, 48))
         if following and index % 2:
             case.beats(flatten(rows[:12]))
             case.write_config(*following)
@@ -730,7 +730,7 @@ def case_random():
     index = 0
 
     while True:
-        height = int(rng.integers(33, 60))
+        height = int(rng.integers(48, 72))
         if case.beat_count + height * length > budget:
             break
         rows = field_rows(scene.payload(index, height))
@@ -745,8 +745,8 @@ def case_random():
         elif fault < 0.16:
             row = int(rng.integers(0, height - 1))
             rows[row][-1] &= ~EOR
-        elif fault < 0.22 and height > 34:
-            row = int(rng.integers(33, height - 1))
+        elif fault < 0.22 and height > 49:
+            row = int(rng.integers(48, height - 1))
             rows = rows[:row + 1]
             rows[row][-1] |= EOF
 

@@ -140,13 +140,13 @@ def test_single_column_stripe_widened_by_minimum_run():
     # column to its right is held in the foreground plane because its left
     # run is 1 < M = 2.  Every later stage and row repeats the same counts.
     model = MlsegModel()
-    vectors, conf = stripe_field(32, 33, {10})
+    vectors, conf = stripe_field(32, 48, {10})
     labels = run_field(model, field_words(vectors, conf))
 
-    expected = np.zeros((33, 32), dtype=int)
+    expected = np.zeros((48, 32), dtype=int)
     expected[:, 10:12] = 1
     assert (planes_of(model) == expected).all()
-    assert len(labels) == 33 * 32
+    assert len(labels) == 48 * 32
     for index, label in enumerate(labels):
         fields = unpack_label(label)
         assert fields["class"] == expected[index // 32, index % 32]
@@ -167,20 +167,20 @@ def test_single_column_stripe_absorbed_without_minimum_run():
     # and a tie keeps the background.  Stage 2 clears row 0 as well.
     model = MlsegModel()
     model.write_register(mm.ADDR_MIN_RUN, 1)
-    vectors, conf = stripe_field(32, 33, {10})
+    vectors, conf = stripe_field(32, 48, {10})
     run_field(model, field_words(vectors, conf))
     assert not planes_of(model).any()
 
     single = MlsegModel(stages=1)
     single.write_register(mm.ADDR_MIN_RUN, 1)
     run_field(single, field_words(vectors, conf))
-    expected = np.zeros((33, 32), dtype=int)
+    expected = np.zeros((48, 32), dtype=int)
     expected[0, 10] = 1
     assert (planes_of(single) == expected).all()
 
 
 def test_neighbour_weight_absorbs_outlier():
-    vectors, conf = stripe_field(32, 33, set())
+    vectors, conf = stripe_field(32, 48, set())
     vectors[5][5] = (32, 0)
 
     model = MlsegModel()
@@ -214,7 +214,7 @@ def test_distance_saturation_and_weighting():
 @pytest.mark.parametrize("seed", [1, 2, 3])
 def test_cascade_matches_block_by_block_reading(seed):
     rng = np.random.default_rng(seed)
-    length, height = 64, 40
+    length, height = 64, 48
     weight = int(rng.integers(0, 40))
     min_run = int(rng.integers(0, 16))
     conf_min = int(rng.integers(0, 30))
@@ -261,7 +261,7 @@ def test_division_rounds_toward_zero():
 
 
 def test_depth_bit_follows_occlusion_hits():
-    length, height = 64, 33
+    length, height = 64, 48
     vectors, conf = stripe_field(length, height, set(range(10, 14)), stripe=(32, 0), conf=40)
     occl = np.zeros((height, length), dtype=int)
     occl[:, 10:14] = 1
@@ -283,7 +283,7 @@ def test_depth_bit_follows_occlusion_hits():
 
 
 def test_confidence_minimum_gates_statistics():
-    vectors, conf = stripe_field(32, 33, set(), conf=20)
+    vectors, conf = stripe_field(32, 48, set(), conf=20)
     for row in range(33):
         vectors[row] = [(-40, 8)] * 32
     conf[:16] = 10
@@ -305,7 +305,7 @@ def test_confidence_minimum_gates_statistics():
 # ----------------------------------------------------------------------------
 
 def test_short_row_completed_with_filler():
-    vectors, conf = stripe_field(32, 33, set(), conf=30)
+    vectors, conf = stripe_field(32, 48, set(), conf=30)
     words = field_words(vectors, conf)
     row_three = words[3 * 32:4 * 32]
     row_three = row_three[:9]
@@ -314,7 +314,7 @@ def test_short_row_completed_with_filler():
 
     model = MlsegModel()
     labels = run_field(model, words)
-    assert len(labels) == 33 * 32
+    assert len(labels) == 48 * 32
     assert model.read_register(mm.ADDR_STATUS)[0] & 1
     assert model.fields[0].statistics[:, 0, 2].sum() == 1024 - 23
     assert [unpack_label(label)["eof"] for label in labels].count(1) == 1
@@ -324,7 +324,7 @@ def test_early_eof_adds_filler_rows():
     vectors, conf = stripe_field(32, 21, set(), conf=30)
     model = MlsegModel()
     labels = run_field(model, field_words(vectors, conf))
-    assert len(labels) == 33 * 32
+    assert len(labels) == 48 * 32
     assert unpack_label(labels[-1])["eof"] == 1
     assert unpack_label(labels[21 * 32 - 1])["eof"] == 0
     assert model.read_register(mm.ADDR_STATUS)[0] == 0x00200003
@@ -332,7 +332,7 @@ def test_early_eof_adds_filler_rows():
 
 
 def test_legal_field_sets_no_error():
-    vectors, conf = stripe_field(32, 33, set(), conf=30)
+    vectors, conf = stripe_field(32, 48, set(), conf=30)
     model = MlsegModel()
     run_field(model, field_words(vectors, conf))
     assert model.read_register(mm.ADDR_STATUS)[0] == 0x00200002
@@ -350,15 +350,15 @@ def test_stray_beats_and_clear():
 
 
 def test_sof_at_row_start_closes_field():
-    vectors, conf = stripe_field(32, 41, set(), conf=30)
-    words = field_words(vectors, conf)[:40 * 32]
+    vectors, conf = stripe_field(32, 56, set(), conf=30)
+    words = field_words(vectors, conf)[:55 * 32]
     model = MlsegModel()
     run_field(model, words)
     assert model.labels == []
-    next_vectors, next_conf = stripe_field(32, 33, set(), conf=30)
+    next_vectors, next_conf = stripe_field(32, 48, set(), conf=30)
     run_field(model, field_words(next_vectors, next_conf))
     eof = [index for index, label in enumerate(model.labels) if label >> 47]
-    assert eof == [40 * 32 - 1, 73 * 32 - 1]
+    assert eof == [55 * 32 - 1, 103 * 32 - 1]
     assert [field.field_bit for field in model.fields] == [0, 1]
 
 
@@ -389,7 +389,7 @@ def test_row_269_closes_field():
 # ----------------------------------------------------------------------------
 
 def test_configuration_copied_at_field_start():
-    vectors, conf = stripe_field(32, 33, set(range(3, 6)), stripe=(20, -10), conf=12)
+    vectors, conf = stripe_field(32, 48, set(range(3, 6)), stripe=(20, -10), conf=12)
     vectors[7][20] = (32, 0)
     words = field_words(vectors, conf)
 
@@ -411,9 +411,9 @@ def test_configuration_copied_at_field_start():
 
 def test_core_reset_restores_initial_state():
     rng = np.random.default_rng(7)
-    vectors = [[(int(rng.integers(-60, 60)), int(rng.integers(-60, 60))) for _ in range(64)] for _ in range(40)]
-    conf = rng.integers(1, 64, (40, 64))
-    occl = rng.integers(0, 2, (40, 64))
+    vectors = [[(int(rng.integers(-60, 60)), int(rng.integers(-60, 60))) for _ in range(64)] for _ in range(48)]
+    conf = rng.integers(1, 64, (48, 64))
+    occl = rng.integers(0, 2, (48, 64))
     words = field_words(vectors, conf, occl)
 
     model = MlsegModel()
@@ -421,7 +421,7 @@ def test_core_reset_restores_initial_state():
     run_field(model, words)
     run_field(model, words[:1500])
     index = model.core_reset()
-    assert index == 40 * 64 + 1500
+    assert index == 48 * 64 + 1500
     assert model.read_register(mm.ADDR_STATUS)[0] == 0x2
     assert model.read_register(mm.ADDR_FIELD_COUNT)[0] == 0
     assert model.read_register(mm.ADDR_WEIGHT)[0] == 9
