@@ -297,7 +297,7 @@ module mlseg_stage (
   function automatic logic [10:0] abs_difference(input logic [10:0] a, input logic [10:0] b);
     logic [11:0] difference;
     difference = {a[10], a} - {b[10], b};
-    return difference[11] ? 11'(-difference) : difference[10:0];
+    abs_difference = difference[11] ? 11'(-difference) : difference[10:0];
   endfunction
 
   logic [31:0] word_s2;
@@ -360,7 +360,7 @@ module mlseg_stage (
   function automatic logic [1:0] classify(input logic [2:0] tag, input logic field, input logic in_row);
     logic present;
     present = in_row && !tag[1] && (tag[2] == field);
-    return {present && tag[0], present && !tag[0]};
+    classify = {present && tag[0], present && !tag[0]};
   endfunction
 
   always_comb begin
@@ -386,7 +386,7 @@ module mlseg_stage (
   function automatic logic [9:0] saturated_sum(input logic [10:0] a, input logic [10:0] b);
     logic [11:0] sum;
     sum = {1'b0, a} + {1'b0, b};
-    return (sum[11:10] != 2'd0) ? 10'd1023 : sum[9:0];
+    saturated_sum = (sum[11:10] != 2'd0) ? 10'd1023 : sum[9:0];
   endfunction
 
   logic [31:0] word_s3;

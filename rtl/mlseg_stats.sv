@@ -34,9 +34,11 @@ module mlseg_stats (
   // the next field's first runs arrive, and the two must not share words.
   function automatic logic [7:0] stats_address(input logic field, input logic [7:0] region);
     if (field && (region < 8'd15)) begin
-      return region + 8'd135;
+      stats_address = region + 8'd135;
     end
-    return region;
+    else begin
+      stats_address = region;
+    end
   endfunction
 
   typedef enum logic [2:0] {

@@ -27,6 +27,31 @@ name = "shift"
 sdc  = ["constraints/mlseg_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets in shift mode
+# ----------------------------------------------------------------------------
+
+# The locked budgets bind in func; shift keeps the same delays on the
+# functional ports, so that the SDC of both modes shares one port file.
+
+[[timing.port]]
+name      = "vec_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "lbl_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
