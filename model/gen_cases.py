@@ -497,7 +497,7 @@ def case_core_reset():
     case.core_reset()
 
     narrow = narrow_scene(32, 20)
-    case.field(narrow.payload(0, 40))
+    case.field(narrow.payload(0, 52))
     case.field(narrow.payload(1, 48))
     case.settle()
 
