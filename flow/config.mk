@@ -17,8 +17,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
     $(PROJECT_ROOT)/design.json))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mlseg_func.sdc
 
-# The RTL uses SystemVerilog that Yosys's own reader rejects (return in a
-# function), so it is read through slang.
+# The RTL is read through slang, which takes its SystemVerilog as written.
 export SYNTH_HDL_FRONTEND = slang
 
 # ABC reads the period from here rather than from the SDC, which sources

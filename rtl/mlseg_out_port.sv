@@ -306,10 +306,22 @@ module mlseg_out_port (
   end
 
   // fields whose last label has been transferred
+  // The transfer is registered first, because lbl_ready arrives late in the
+  // cycle and the count's carry chain would follow it.
+  logic eof_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eof_sent <= 1'b0;
+    end else begin
+      eof_sent <= transfer && lbl_data[47];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_count <= 16'd0;
-    end else if (transfer && lbl_data[47]) begin
+    end else if (eof_sent) begin
       field_count <= field_count + 16'd1;
     end
   end

@@ -10,7 +10,7 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/synth/mlseg.v"
+synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
