@@ -109,3 +109,24 @@ ci-flow: place report check-constraints check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+CI_BUILD := build/ci
+
+.PHONY: ci ci-function ci-model ci-early
+
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py --output $(CI_BUILD)/cases > /dev/null
+	diff -r -q tests/cases $(CI_BUILD)/cases
+
+ci-function:
+	signoff run signoff/mlseg.toml --only lock,design,bench,mutants -j 8 --out $(CI_BUILD)/function
+
+ci-early: ci-flow
+	signoff run signoff/mlseg.toml --early $(BUILD)/place.odb -j 8 --out $(CI_BUILD)/early
