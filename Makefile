@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile : mlseg physical flow through placement
+# Makefile : mlseg physical flow from RTL to GDS
 # ==========================================================================
 
 SHELL       := /bin/bash
@@ -20,7 +20,8 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := constraints/mlseg_func.sdc constraints/mlseg_shift.sdc constraints/mlseg_ports.sdc
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan scan pdn global_place place report check-constraints \
+.PHONY: synth floorplan scan pdn global_place stitch place cts global_route detailed_route route eco \
+        final gds gds-check gds-check-demo picture flow report check-constraints \
         check-floorplan check-floorplan-demo ci-flow clean-flow
 
 # --------------------------------------------------------------------------
@@ -69,8 +70,95 @@ pdn: scan
 global_place: pdn
 	$(call stage,global_place,$(BUILD)/pdn.odb flow/global_place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_place.tcl)
 
-place: global_place
-	$(call stage,place,$(BUILD)/global_place.odb flow/place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/place.tcl)
+stitch: global_place
+	$(call stage,stitch,$(BUILD)/global_place.odb flow/stitch.tcl $(SETTINGS),$(OPENROAD) flow/stitch.tcl)
+
+place: stitch
+	$(call stage,place,$(BUILD)/stitch.odb flow/place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/place.tcl)
+
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/cts.tcl)
+
+global_route: cts
+	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_route.tcl)
+
+detailed_route: global_route
+	$(call stage,detailed_route,$(BUILD)/global_route.odb flow/detailed_route.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/detailed_route.tcl)
+
+route: detailed_route
+
+# The ECO stage passes the routed design on unchanged when it has nothing to
+# repair.
+eco: route
+	$(call stage,eco,$(BUILD)/detailed_route.odb flow/eco.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/eco.tcl)
+
+# --------------------------------------------------------------------------
+# Final database and GDS
+# --------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+KLAYOUT      := klayout
+
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM libraries hold empty placeholder cells that no layout uses.
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+final: eco
+	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl)
+	@$(MAKE) --no-print-directory gds GDS_STAGE=final
+
+# $(BUILD)/STAGE.gds from $(BUILD)/STAGE.def. The .lyt names its LEFs relative
+# to the DEF's folder, so it is written there, or the vias are lost.
+GDS_STAGE ?= final
+
+gds: $(BUILD)/$(GDS_STAGE).gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(LEF_FILES)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(LEF_FILES) --reference-dir $(BUILD) --map-files $(LAYER_MAP)
+
+.PRECIOUS: $(BUILD)/%.def
+
+$(BUILD)/%.def: $(BUILD)/%.odb
+	DEF_STAGE=$* $(OPENROAD) flow/write_def.tcl > $(LOGS)/$*_def.log 2>&1
+
+$(BUILD)/%.gds: $(BUILD)/%.def $(BUILD)/klayout.lyt $(GDS_FILES)
+	$(KLAYOUT) -zz -rd design_name=mlseg -rd in_def=$< -rd in_files="$(GDS_FILES)" \
+	    -rd seal_file="" -rd out_file=$(BUILD)/$*.tmp.gds -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map=$(LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(LOGS)/$*_gds.log 2>&1 || { tail -20 $(LOGS)/$*_gds.log; exit 1; }
+	mv $(BUILD)/$*.tmp.gds $@
+
+# --------------------------------------------------------------------------
+# GDS checks and picture
+# --------------------------------------------------------------------------
+
+gds-check: $(BUILD)/$(GDS_STAGE).gds
+	$(KLAYOUT) -b -r scripts/check_topmetal2.py -rd gds=$<
+
+# Shows that the check fails on a copy of the GDS with one TopMetal2 square.
+gds-check-demo: $(BUILD)/$(GDS_STAGE).gds
+	@mkdir -p $(BUILD)/demo
+	$(KLAYOUT) -b -r flow/add_topmetal2.py -rd gds_in=$< -rd gds_out=$(BUILD)/demo/topmetal2.gds
+	@if $(KLAYOUT) -b -r scripts/check_topmetal2.py -rd gds=$(BUILD)/demo/topmetal2.gds; then \
+	    echo "gds-check-demo: the check passed a TopMetal2 shape"; exit 1; \
+	fi
+	@echo "gds-check-demo: the check failed on the added shape, as it must"
+
+PICTURE := runs/layout.png
+
+picture: $(BUILD)/$(GDS_STAGE).gds
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -b -r flow/picture.py -rd gds=$< \
+	    -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(PICTURE) -rd width=800
+
+flow: final gds-check picture
 
 report: place
 	@mkdir -p $(LOGS)
@@ -130,3 +218,61 @@ ci-function:
 
 ci-early: ci-flow
 	signoff run signoff/mlseg.toml --early $(BUILD)/place.odb -j 8 --out $(CI_BUILD)/early
+
+# --------------------------------------------------------------------------
+# Four-state reset check
+# --------------------------------------------------------------------------
+
+XCHECK_BUILD := build/verif/xcheck
+XCHECK_DEMO  := build/verif/xcheck_demo
+
+.PHONY: xcheck xcheck-demo
+
+xcheck:
+	scripts/run_xcheck.sh rtl $(XCHECK_BUILD)
+
+# The same check on a copy of the RTL in which the lbl_valid flip-flop has
+# lost its reset. The target passes only if the check fails on lbl_valid.
+xcheck-demo:
+	@rm -rf $(XCHECK_DEMO) && mkdir -p $(XCHECK_DEMO)/rtl
+	@cp rtl/*.sv $(XCHECK_DEMO)/rtl/
+	@sed -i "/if (!rst_n) begin/,/end else begin/ s/lbl_valid   <= 1'b0;/lbl_valid   <= lbl_valid;/" \
+	    $(XCHECK_DEMO)/rtl/mlseg_out_port.sv
+	@if cmp -s rtl/mlseg_out_port.sv $(XCHECK_DEMO)/rtl/mlseg_out_port.sv; then \
+	    echo "xcheck-demo: the lbl_valid reset was not found in mlseg_out_port.sv"; exit 1; \
+	fi
+	@if scripts/run_xcheck.sh $(XCHECK_DEMO)/rtl $(XCHECK_DEMO)/run; then \
+	    echo "xcheck-demo: the check passed an lbl_valid without reset"; exit 1; \
+	fi
+	@grep -q "lbl_valid is x" $(XCHECK_DEMO)/run/run.log || \
+	    { echo "xcheck-demo: the check failed, but not on lbl_valid"; exit 1; }
+	@echo "xcheck-demo: the check failed on the lbl_valid without reset, as it must"
+
+# --------------------------------------------------------------------------
+# Scan shift simulation
+# --------------------------------------------------------------------------
+
+SCAN_NETLIST ?= build/flow/final.v
+SCAN_CHAINS  ?= build/flow/scan_chains.tsv
+SCAN_BUILD   := build/verif/scan
+SCAN_DEMO    := build/verif/scan_demo
+
+.PHONY: scan-sim scan-sim-demo
+
+scan-sim:
+	scripts/run_scan_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BUILD)
+
+# The same simulation on a copy of the netlist in which the flip-flops at
+# positions 100 and 400 of chain 5 have exchanged scan inputs, which cuts 300
+# flip-flops out of the chain into a loop. The target passes only if chain 5
+# alone fails.
+scan-sim-demo:
+	@rm -rf $(SCAN_DEMO) && mkdir -p $(SCAN_DEMO)
+	@python3 scripts/swap_scan_inputs.py $(SCAN_NETLIST) $(SCAN_CHAINS) 5 100 400 $(SCAN_DEMO)/broken.v
+	@if scripts/run_scan_sim.sh $(SCAN_DEMO)/broken.v $(SCAN_CHAINS) $(SCAN_DEMO)/run; then \
+	    echo "scan-sim-demo: the simulation passed a broken chain"; exit 1; \
+	fi
+	@grep -q "^chain 5: FAIL" $(SCAN_DEMO)/run/run.log && \
+	    [ $$(grep -c "^chain [0-7]: PASS" $(SCAN_DEMO)/run/run.log) -eq 7 ] || \
+	    { echo "scan-sim-demo: the simulation did not fail on chain 5 alone"; exit 1; }
+	@echo "scan-sim-demo: the simulation failed on the broken chain 5, as it must"

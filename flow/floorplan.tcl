@@ -76,7 +76,10 @@ proc snap {value {step ""}} {
 # Outline
 # --------------------------------------------------------------------------
 
-set street_width    40.0
+# The streets are the only vertical passages through the line-buffer walls
+# where the two tile rows meet, and about 390 nets cross there (r02), so
+# they are sized for that crossing rather than for the clock trunk alone.
+set street_width   100.0
 set channel_height 223.5
 set stats_offset    10.0
 set stats_gap       15.0

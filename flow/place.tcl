@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/settings.tcl
-read_stage global_place
+read_stage stitch
 read_constraints
 
 set_dont_use $dont_use_cells

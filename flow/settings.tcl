@@ -68,3 +68,82 @@ proc set_routing {} {
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     set_global_routing_layer_adjustment Metal2-Metal5 0.05
 }
+
+# --------------------------------------------------------------------------
+# Stage reports
+# --------------------------------------------------------------------------
+
+proc report_stage_timing {title} {
+    puts "Timing after $title"
+    puts [format "  %-6s %10s %10s %10s %10s" corner "WNS (ns)" "TNS (ns)" "hold WNS" "hold TNS"]
+    foreach corner $::flow_corners {
+        set scene [sta::find_scene $corner]
+        puts [format "  %-6s %10.3f %10.3f %10.3f %10.3f" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+
+# Insertion delay is the mean arrival at the registers, as the port budgets
+# count it, and skew the spread of those arrivals.
+proc report_clock_figures {} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    puts "Clock trees"
+    puts [format "  %-8s %-6s %8s %15s %10s %10s %10s" clock corner registers "insertion (ns)" \
+        "min (ns)" "max (ns)" "skew (ns)"]
+    foreach clock {clk axi_clk} {
+        foreach corner $::flow_corners {
+            set times {}
+            dict for {pin corners} [dict get $latencies $clock] {
+                lappend times [sta::time_sta_ui [dict get $corners $corner]]
+            }
+            set low  [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            puts [format "  %-8s %-6s %8d %15.3f %10.3f %10.3f %10.3f" $clock $corner [llength $times] \
+                [mean_clock_arrival $clock $corner] $low $high [expr {$high - $low}]]
+        }
+    }
+}
+
+# Cells by kind, from instance and master names.
+proc cell_kind {inst} {
+    set master [$inst getMaster]
+    set cell   [$master getName]
+    set name   [$inst getName]
+    if {[$master isBlock]}                                 { return macro }
+    if {[string match sg13g2_fill* $cell] || [string match sg13g2_decap* $cell]} { return filler }
+    if {[string match sg13g2_antenna* $cell]}              { return antenna }
+    if {[string match scan_lockup_* $name]}                { return lockup }
+    if {[string match sg13g2_*df* $cell]}                  { return flip-flop }
+    if {[string match sg13g2_*lgcp* $cell]}                { return clock-gate }
+    if {[string match sg13g2_tie* $cell]}                  { return tie }
+    if {[regexp {^(clkbuf|clkload|delaybuf|axi_clk_balance)} $name]} { return clock-buffer }
+    if {[regexp {^hold[0-9]} $name]}                       { return hold-buffer }
+    if {[regexp {^(input|output|scan_in_buffer|scan_out_buffer)[0-9_]} $name]} { return port-buffer }
+    if {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell]} { return repair-buffer }
+    if {[string match sg13g2_inv* $cell]}                  { return inverter }
+    return logic
+}
+
+proc report_cell_kinds {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set counts {}
+    set areas  {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set kind [cell_kind $inst]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+        if {[dict exists $areas $kind]} { set area [expr {$area + [dict get $areas $kind]}] }
+        dict incr counts $kind
+        dict set areas $kind $area
+    }
+    puts "Cells by kind"
+    puts [format "  %-14s %8s %12s" kind count "area (um2)"]
+    foreach kind {logic inverter flip-flop lockup clock-gate tie port-buffer repair-buffer \
+                  hold-buffer clock-buffer antenna filler macro} {
+        if {![dict exists $counts $kind]} continue
+        puts [format "  %-14s %8d %12.0f" $kind [dict get $counts $kind] [dict get $areas $kind]]
+    }
+}

@@ -1,0 +1,63 @@
+# ==========================================================================
+# detailed_route.tcl : detailed route, antenna rounds and extraction
+# ==========================================================================
+
+source flow/settings.tcl
+read_stage global_route
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+
+set route_arguments [list \
+    -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $report_dir/route_drc.rpt \
+    -output_maze $build_dir/maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1]
+
+detailed_route {*}$route_arguments
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+
+# Each round reroutes the nets that got a diode. Three rounds are enough for
+# the few long nets that the router detours.
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas]
+    puts "Antenna round $round: $violations violating nets"
+    if {!$violations} break
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $report_dir/route_antennas.rpt
+
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+global_connect
+report_cell_kinds
+report_design_area
+
+# The database goes out before extraction, which drops the router's patches.
+write_stage detailed_route
+
+# --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+
+# The kit's rules hold one corner, so both corners read one SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/detailed_route.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/detailed_route.spef
+}
+report_clock_figures
+report_stage_timing "detailed route"

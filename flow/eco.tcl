@@ -1,0 +1,125 @@
+# ==========================================================================
+# eco.tcl : repair of the last violations on the routed design
+# ==========================================================================
+
+source flow/settings.tcl
+read_stage detailed_route
+set ::clock_tree_built 1
+read_constraints
+
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+set spef $build_dir/detailed_route.spef
+
+# --------------------------------------------------------------------------
+# Violations
+# --------------------------------------------------------------------------
+
+proc read_parasitics {} {
+    if {[file exists $::spef]} {
+        foreach corner $::flow_corners { read_spef -corner $corner $::spef }
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+proc count_violations {} {
+    set setup 0
+    set hold  0
+    foreach corner $::flow_corners {
+        set scene [sta::find_scene $corner]
+        if {[sta::worst_slack_scene $scene max] < 0} { incr setup }
+        if {[sta::worst_slack_scene $scene min] < 0} { incr hold }
+    }
+    sta::with_output_to_variable checks {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    set electrical [regexp -all {\(VIOLATED\)} $checks]
+    set antennas [check_antennas]
+    puts "Violations: setup at $setup corner(s), hold at $hold corner(s),\
+        $electrical slew, capacitance or fanout, $antennas antenna net(s)"
+    return [expr {$setup + $hold + $electrical + $antennas}]
+}
+
+read_parasitics
+report_stage_timing "detailed route"
+
+if {![count_violations]} {
+    puts "No violations, the routed design passes unchanged"
+    write_stage eco
+    exit
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# Cells that exist now keep their places, so only new and resized cells move
+# and only their nets are routed again.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
+set slew_margin  20
+set setup_margin 0.02
+set hold_margin  0.03
+
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "Nets to route again: [dict size $touched]"
+
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+set route_arguments [list \
+    -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $report_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+set antenna_rounds 3
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $report_dir/eco_antennas.rpt
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+report_cell_kinds
+write_stage eco
+
+# --------------------------------------------------------------------------
+# Result
+# --------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner $flow_corners { read_spef -corner $corner $build_dir/eco.spef }
+report_stage_timing "ECO"
+count_violations
