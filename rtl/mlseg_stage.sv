@@ -39,6 +39,9 @@ module mlseg_stage (
   logic advance;
   logic stage_clk;
 
+  // Each stage keeps its own copy beside its clock gate; without keep,
+  // synthesis merges the equal copies of all stages into one register.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       advance <= 1'b0;
