@@ -15,8 +15,9 @@ file mkdir $report_dir
 # Detailed route
 # --------------------------------------------------------------------------
 
+set_routing
+
 set route_arguments [list \
-    -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $report_dir/route_drc.rpt \
     -output_maze $build_dir/maze.log \
     -drc_report_iter_step 5 \

@@ -98,8 +98,9 @@ puts "Nets to route again: [dict size $touched]"
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 
+set_routing
+
 set route_arguments [list \
-    -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $report_dir/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 

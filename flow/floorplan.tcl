@@ -86,19 +86,25 @@ set stats_gap       15.0
 set halo             5.0
 
 set tile_height [expr {2 * $lb_height + $channel_height}]
-set column_x [list 0.0]
-lappend column_x [snap [expr {$lb_width + $street_width}]]
+# A routing corridor between the die edge and the core on the west and east
+# sides gives the nets that cross the line-buffer walls in columns A and C a
+# way round them (r03 overflowed there), and holds no rows.
+set corridor_width  40.0
+
+set column_x [list [snap $corridor_width $site_width]]
+lappend column_x [snap [expr {[lindex $column_x 0] + $lb_width + $street_width}]]
 lappend column_x [snap [expr {[lindex $column_x 1] + $lb_width + $street_width}]]
-set core_width  [snap [expr {[lindex $column_x 2] + $lb_width}] $site_width]
-set core_height [snap [expr {$keepout_size + 2 * $tile_height}]]
+set core_right  [snap [expr {[lindex $column_x 2] + $lb_width}] $site_width]
+set die_width  [snap [expr {$core_right + $corridor_width}] $site_width]
+set die_height [snap [expr {$keepout_size + 2 * $tile_height}]]
 set row_y       [list $keepout_size [expr {$keepout_size + $tile_height}]]
 
-puts [format "Core %.2f x %.2f um, tiles %.2f um high, channels %.2f um" \
-    $core_width $core_height $tile_height $channel_height]
+puts [format "Die %.2f x %.2f um, tiles %.2f um high, channels %.2f um" \
+    $die_width $die_height $tile_height $channel_height]
 
 initialize_floorplan \
-    -die_area  [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height] \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list [lindex $column_x 0] 0 $core_right $die_height] \
     -site CoreSite
 
 # The platform's tracks miss the cell grid, so Metal1 to Metal5 get tracks
@@ -208,7 +214,7 @@ set_io_pin_constraint -region left:[span $channel_low [expr {$channel_low + $cha
     -pin_names [port_names {vec_valid vec_data[*] vec_ready}]
 set_io_pin_constraint -region right:[span $table_low [expr {$table_low + $channel_height}]] \
     -pin_names [port_names {lbl_valid lbl_data[*] lbl_ready}]
-set_io_pin_constraint -region top:[span [expr {$table_x + $pin_margin}] [expr {$core_width - $pin_margin}]] \
+set_io_pin_constraint -region top:[span [expr {$table_x + $pin_margin}] [expr {$die_width - $pin_margin}]] \
     -pin_names [port_names {s_axi_*}]
 set_io_pin_constraint -region top:[span [expr {$street_bc + $pin_margin}] [expr {$street_bc + $street_width - $pin_margin}]] \
     -pin_names [port_names {clk axi_clk rst_n axi_rst_n}]

@@ -84,6 +84,10 @@ set_global_routing_layer_adjustment Metal5 0.0
 set congestion_report $report_dir/congestion.rpt
 set congestion_iterations 10
 
+# The router writes the report only when it overflows, so an old one goes
+# first.
+file delete -force $congestion_report
+
 pin_access
 global_route -congestion_report_file $congestion_report -congestion_iterations $congestion_iterations \
     -allow_congestion -verbose
@@ -91,7 +95,10 @@ global_route -congestion_report_file $congestion_report -congestion_iterations $
 estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
 
-set overflow_markers [regexp -all {violation type} [read [open $congestion_report]]]
+set overflow_markers 0
+if {[file exists $congestion_report]} {
+    set overflow_markers [regexp -all {violation type} [read [open $congestion_report]]]
+}
 if {$overflow_markers} {
     report_cell_kinds
     write_stage global_route

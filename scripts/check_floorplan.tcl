@@ -341,8 +341,13 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set cell_total [expr {$cell_total + [cell_area $inst]}]
 }
-set die_area   [um2 [expr {double([$die dx]) * [$die dy]}]]
-set free_area  [expr {$die_area - $macro_area - $keepout_size * $keepout_size}]
+# The plan's rule counts the core, so the routing corridors between the die
+# edge and the core stay out, and so does the part of the keep-out outside it.
+set core        [$block getCoreArea]
+set core_area   [um2 [expr {double([$core dx]) * [$core dy]}]]
+set keepout_x0  [expr {max([um [$core xMin]], 0.0)}]
+set keepout_in  [expr {max($keepout_size - $keepout_x0, 0.0) * $keepout_size}]
+set free_area   [expr {$core_area - $macro_area - $keepout_in}]
 set utilization [expr {100.0 * $cell_total / $free_area}]
 result "utilization" [format "%.1f%%" $utilization] "51% at freeze" report
 
@@ -352,8 +357,8 @@ proc bbox_um {inst} {
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-set die_width  [um [$die xMax]]
-set die_height [um [$die yMax]]
+set die_width  [um [$core xMax]]
+set die_height [um [$core yMax]]
 set regions {}
 set tile_names {0 A1 1 A2 2 B2 3 C2 4 B1}
 dict for {stage pair} $stages {

@@ -88,3 +88,12 @@ reason = "test mode bypasses the reset synchronizers so that the reset ports con
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk flip-flops to the axi_clk ones"
