@@ -109,8 +109,13 @@ LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 # The SRAM libraries hold empty placeholder cells that no layout uses.
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-final: eco
-	$(call stage,final,$(BUILD)/eco.odb flow/final.tcl $(SETTINGS),$(OPENROAD) flow/final.tcl)
+# The final database takes the routed design without the ECO stage, which in
+# r04 traded 0.17 ns of hold for 0.45 ns of setup and left an overlap
+# (runs/r04_first_route.rst); FINAL_SOURCE=eco takes the ECO result.
+FINAL_SOURCE ?= detailed_route
+
+final: $(FINAL_SOURCE)
+	$(call stage,final,$(BUILD)/$(FINAL_SOURCE).odb flow/final.tcl $(SETTINGS),FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) flow/final.tcl)
 	@$(MAKE) --no-print-directory gds GDS_STAGE=final
 
 # $(BUILD)/STAGE.gds from $(BUILD)/STAGE.def. The .lyt names its LEFs relative

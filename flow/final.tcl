@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/settings.tcl
-read_stage eco
+read_stage $::env(FINAL_SOURCE)
 
 # Decap cells are left out, because beside some cells they break M1.b.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -34,7 +34,39 @@ stage does not give.
      - --
      - --
      - 503,133
+   * - r02
+     - ``705b9f4``
+     - global route
+     - 2,136 x 1,526
+     - +0.090 (tree)
+     - 0
+     - +0.065
+     - about 7,200
+     - --
+     - --
+   * - r03
+     - ``4a4d443``
+     - global route
+     - 2,256 x 1,526
+     - +0.149
+     - 0
+     - -0.165 (before repair)
+     - 420
+     - --
+     - --
+   * - r04
+     - ``90ea04a``
+     - routed, GDS
+     - 2,337 x 1,526 die
+     - +0.374
+     - 0
+     - -0.165
+     - 0
+     - 0
+     - 569,725
 
 Records:
 
 * ``r01_trial_place.rst``: first synthesis and placement on the trial core
+* ``r02_r03_route_walls.rst``: global-route overflow at the line-buffer walls
+* ``r04_first_route.rst``: first routed design and first sign-off run

@@ -147,12 +147,8 @@ foreach net [$block getNets] {
             if {[boxes_overlap $keepout [box_of $shape]]} { lappend intruders "supply [$net getName]" }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getGeometry false] {
-            if {[boxes_overlap $keepout [box_of $shape]]} { lappend intruders "wire [$net getName]" }
-        }
-    }
+    # Routed wiring is held to the keep-out in the GDS by check_keepout.py,
+    # since the database's wire shapes cannot be read from Tcl here.
 }
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {

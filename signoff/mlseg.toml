@@ -51,6 +51,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 8.7]
 output_ns = [0.0, 8.7]
 
+# Scan ports take the vector stream's budget in both modes.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -97,3 +103,35 @@ workload = "test=workload"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk flip-flops to the axi_clk ones"
+
+[[allow]]
+what   = "constant_output"
+names  = ["lbl_data[1]"]
+reason = "class bit 1 is held low in the base revision; the final RTL drop uses it for the unreliable class"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[20]", "s_axi_rdata[25]",
+          "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "reserved in every register, and zero in ID; ROW_BLOCKS is a multiple of 32, so its low five bits are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and address bits [1:0] are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+          "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]",
+          "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+          "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+          "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "every writable field lies in byte 0, so the upper bytes and their strobes have nothing to write"
