@@ -281,3 +281,15 @@ scan-sim-demo:
 	    [ $$(grep -c "^chain [0-7]: PASS" $(SCAN_DEMO)/run/run.log) -eq 7 ] || \
 	    { echo "scan-sim-demo: the simulation did not fail on chain 5 alone"; exit 1; }
 	@echo "scan-sim-demo: the simulation failed on the broken chain 5, as it must"
+
+# --------------------------------------------------------------------------
+# Layout checks of the final GDS and DEF
+# --------------------------------------------------------------------------
+
+.PHONY: layout-checks
+
+layout-checks: $(BUILD)/final.gds $(BUILD)/final.def
+	$(KLAYOUT) -b -r scripts/check_topmetal2.py -rd gds=$(BUILD)/final.gds
+	$(KLAYOUT) -b -r scripts/check_keepout.py -rd gds=$(BUILD)/final.gds
+	python3 scripts/check_route_layers.py $(BUILD)/final.def
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl | sed -n '/^Check /,$$p'

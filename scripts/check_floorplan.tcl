@@ -240,15 +240,10 @@ foreach problem [lrange $misplaced 0 19] { puts "  $problem" }
 # Layers
 # --------------------------------------------------------------------------
 
+# Routed signal wiring is held to its layers in the DEF by
+# check_route_layers.py, since the database's wire shapes cannot be read from
+# Tcl here; this part covers the layer setting and the pins.
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getGeometry false] {
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_routing_level} { incr high_wires }
-    }
-}
 set max_layer [$block getMaxRoutingLayer]
 set max_layer_name [expr {$max_layer > 0 ? [[$tech findRoutingLayer $max_layer] getName] : "unset"}]
 result "signal routing layer" $max_layer_name "Metal5 at most" \
@@ -261,12 +256,6 @@ set chip_shapes 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach shape [$swire getWires] {
-            if {[$shape getTechLayer] eq $chip_layer} { incr chip_shapes }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getGeometry false] {
             if {[$shape getTechLayer] eq $chip_layer} { incr chip_shapes }
         }
     }
@@ -325,6 +314,11 @@ if {$unplaced} {
 # Utilization and region density
 # --------------------------------------------------------------------------
 
+# Filler cells take the space that is left and count in no density.
+proc is_filler {inst} {
+    return [string match sg13g2_fill_* [[$inst getMaster] getName]]
+}
+
 proc cell_area {inst} {
     set master [$inst getMaster]
     return [um2 [expr {[$master getWidth] * [$master getHeight]}]]
@@ -334,7 +328,7 @@ set macro_area 0.0
 foreach inst $macros { set macro_area [expr {$macro_area + [cell_area $inst]}] }
 set cell_total 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [is_filler $inst]} continue
     set cell_total [expr {$cell_total + [cell_area $inst]}]
 }
 # The plan's rule counts the core, so the routing corridors between the die
@@ -397,7 +391,7 @@ proc region_of {x y} {
 set region_cells {}
 set stray_area 0.0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [is_filler $inst]} continue
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set box [bbox_um $inst]
     set name [region_of [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
