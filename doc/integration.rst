@@ -17,8 +17,9 @@ clocking, power and timing need from the block.
 2 Outline and keep-out
 ======================
 
-The trial outline is a core of 2,136.48 x 1,526.08 um. The outline is fixed
-at RTL freeze and stays the same for the final RTL drop. A square of
+The current outline is a die of 2,337.12 x 1,526.08 um, with a 40 um routing
+corridor between the core and the die edge on the west and east sides. The
+outline is fixed at RTL freeze and stays the same for the final RTL drop. A square of
 200 x 200 um at the south-west corner holds no cells, routing or pins, and is
 left for the chip's process and temperature monitor beside the analog supply
 pads.
@@ -70,7 +71,9 @@ tied off inside the block.
 6 Hand-off views
 ================
 
-``make handoff`` builds the views below from the final database.
+The views below are to be built from the final database. ``make flow`` gives
+the GDS and the netlist today; the timing models, abstract and parasitics
+follow with ``flow/handoff.tcl``, which is not yet part of the Makefile.
 
 ===============  =================================================
 View             Use

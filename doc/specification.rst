@@ -537,22 +537,32 @@ Advance enable and broadcast  one cycle over up to 2.3 mm            registered 
 11 Floorplan
 ============
 
-The macros take 57% of the trial core, so the floorplan is built from stage
+The macros take over half of the core, so the floorplan is built from stage
 tiles. A tile is a channel of stage logic about 223 um wide between two line
 buffers whose pin edges face it, the lower one mirrored and the upper one in
-R0. Tiles sit in a 3 x 2 grid with 40 um streets between the columns.
+R0. Tiles sit in a 3 x 2 grid with streets between the columns.
 
-===================  =======================  ==============  ===============================================
-Region               x (um)                   y (um)          Contents
-===================  =======================  ==============  ===============================================
-Keep-out             0 to 200                 0 to 200        nothing: no cells, routing or pins
-South band           210 to 1,794             0 to 119        ``st0``, ``st1``, pins facing north
-Statistics strip     200 to 2,136             119 to 200      accumulators, pass and divider
-Bottom tiles         A2, B2, C2               200 to 863      stage 2, stage 3, stage 4
-Top tiles            A1, B1, C1               863 to 1,526    stage 1, stage 5, output, tables, registers
-Streets              685.5 to 725.5,          200 to 1,526    stage-to-stage hops, clock trunk, broadcasts
-                     1,411 to 1,451
-===================  =======================  ==============  ===============================================
+Where the two tile rows meet, the upper line buffers of the bottom row and the
+lower ones of the top row form a wall 440 um high that blocks Metal1 to Metal4.
+About 390 nets cross it (stage hops, the table broadcast, the statistics feed,
+the advance enable and clock nets). Each vertical routing layer carries about
+two tracks per micrometre, and the global router keeps about half of them, so
+the crossing needs about 200 um of passage. The streets are therefore 100 um
+wide, and a 40 um routing corridor without rows lies between the core and the
+die edge on the west and east sides. The current outline, in die coordinates,
+is given below.
+
+===================  ==========================  ==============  ===============================================
+Region               x (um)                      y (um)          Contents
+===================  ==========================  ==============  ===============================================
+Keep-out             0 to 200                    0 to 200        nothing: no cells, routing or pins
+Corridors            0 to 40, 2,297 to 2,337     0 to 1,526      routing only
+South band           210 to 1,794                0 to 119        ``st0``, ``st1``, pins facing north
+Statistics strip     200 to 2,297                119 to 200      accumulators, pass and divider
+Bottom tiles         A2, B2, C2                  200 to 863      stage 2, stage 3, stage 4
+Top tiles            A1, B1, C1                  863 to 1,526    stage 1, stage 5, output, tables, registers
+Streets              726 to 826, 1,511 to 1,611  200 to 1,526    stage-to-stage hops, clock trunk, broadcasts
+===================  ==========================  ==============  ===============================================
 
 The cascade runs A1, A2, B2, C2, B1 and ends in C1, so the output leaves at the
 east edge beside C1. Vector pins sit on the west edge at the height of tile
