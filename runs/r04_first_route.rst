@@ -74,8 +74,16 @@ The keep-out check of the GDS (``scripts/check_keepout.py``) found 18 NWell
 shapes of filler cells 0.24 um inside the keep-out, since the rows beside it
 start at its edge.
 
+LVS found VDD shorted to VSS, which the Metal4 short above explains::
+
+    fail shorts: 1 shorts: VDD [_20994_/VDD (831.36, 1113.21)] with VSS [...]
+
+The scan shift simulation of the final netlist passed on all eight chains
+(``make scan-sim``), and the routing-layer check of the final DEF found every
+signal segment on Metal1 to Metal5.
+
 4 Not run
 =========
 
-DRC and LVS were still running when this record was written. The ``record``
-check has no ``runs/signoff.csv`` yet.
+The KLayout DRC deck was still running when this record was written. The
+``record`` check has no ``runs/signoff.csv`` yet.

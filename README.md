@@ -16,7 +16,8 @@ The design is **not signed off**. It is built at full size from RTL to GDS
 (run r04), and the sign-off command has run on it group by group. Function,
 logic, placement, grid, power and IR drop pass; hold on five SRAM data pins,
 slew and capacitance on a few long nets, clock slew on two pins, one supply
-short where two macros meet and one antenna net are open, and the outline is
+short where two macros meet (which LVS also reports) and one antenna net are
+open, the DRC deck's result is not yet read, and the outline is
 not yet frozen at 51% utilization. Each miss stands in `signoff/pending` with
 its figure, and `runs/r04_first_route.rst` gives the causes.
 
