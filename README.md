@@ -44,6 +44,19 @@ unless the run names one of the project's own scripts.
 | SRAM macros | 14 | 14 | yes |
 | Power (workload, typical) | none | 136.0 mW, 91.0 mW in macros | -- |
 
+## Known weaknesses
+
+The items below were found by the mutant runs or by reasoning, and no test
+covers them yet.
+
+| Item | Why it stands |
+|---|---|
+| Mutant: `u_out.blk_valid` without reset | the register is rewritten in the first cycle of every reset, so no bench run can see it |
+| Mutant: `!init_busy` in a stage's table request | the table serves no reader during initialization, so the term is redundant |
+| Mutant: bit 10 of the filler word's `x` | filler blocks have confidence 0, so their vector reaches no output |
+| Mutant: second entry of the statistics pass queue | legal geometry never queues two passes |
+| Region border with swapped layer numbering | covered only by the generated scenes, with no directed case |
+
 ## Layout of the repository
 
 | Path | Contents |
