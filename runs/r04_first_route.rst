@@ -82,8 +82,14 @@ The scan shift simulation of the final netlist passed on all eight chains
 (``make scan-sim``), and the routing-layer check of the final DEF found every
 signal segment on Metal1 to Metal5.
 
+The kit's DRC deck found two markers at the same junction::
+
+    fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.' at (2207.69, 863.04)
+    fail rule/NW.b1: 1 of '5.1.NW.b1 : Min. PWell width between NWell regions ...' at (2208.04, 863.04)
+
 4 Not run
 =========
 
-The KLayout DRC deck was still running when this record was written. The
-``record`` check has no ``runs/signoff.csv`` yet.
+No whole sign-off run in one invocation was made; the groups ran side by
+side. ``runs/signoff.csv`` was written from the timing and layout groups
+(``--record``) and has not yet been compared by a later run.

@@ -17,7 +17,7 @@ The design is **not signed off**. It is built at full size from RTL to GDS
 logic, placement, grid, power and IR drop pass; hold on five SRAM data pins,
 slew and capacitance on a few long nets, clock slew on two pins, one supply
 short where two macros meet (which LVS also reports) and one antenna net are
-open, the DRC deck's result is not yet read, and the outline is
+open, DRC shows two markers at the same macro junction, and the outline is
 not yet frozen at 51% utilization. Each miss stands in `signoff/pending` with
 its figure, and `runs/r04_first_route.rst` gives the causes.
 
