@@ -46,6 +46,28 @@ domains are timed as synchronous and carry no synchronizer, so the chip's
 clock generator must keep the two in phase at the block's pins within the
 insertion-delay difference that the block's timing views state.
 
+The table below gives the insertion delay of the base revision as built in
+run r08 on the trial outline, at the slow and fast corners, as
+``make clock-report`` measures it with each corner's hand-off SPEF in the
+functional mode. Each arrival is the latency from the clock port to a clock
+pin, midway between its early and late arrival. The final revision's figures
+will come from the release run of ``make clock-report BUILD=build/final``.
+
+==========================  ========  =========  ========  ========  =========  ========
+Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
+==========================  ========  =========  ========  ========  =========  ========
+``clk`` registers (4742)    2.059 ns  2.306 ns   3.028 ns  0.859 ns  0.973 ns   1.249 ns
+``clk`` SRAM pins (24)      2.081 ns  2.251 ns   2.440 ns  0.853 ns  0.943 ns   1.069 ns
+``axi_clk`` registers (63)  2.324 ns  2.331 ns   2.337 ns  0.991 ns  0.996 ns   1.000 ns
+==========================  ========  =========  ========  ========  =========  ========
+
+No SRAM is clocked by ``axi_clk``. The skew between the earliest and the
+latest register is 0.970 ns (slow) and 0.390 ns (fast) on ``clk``, and
+0.013 ns and 0.008 ns on ``axi_clk``. The mean arrival at the registers of
+``clk`` is 0.026 ns (slow) and 0.023 ns (fast) earlier than that of
+``axi_clk``. Hold repair placed 1,825 hold cells (``hold*``) with
+29,800 um2 of cell area, 1,819 of them ``sg13g2_dlygate4sd3_1``.
+
 Both resets are active low and may change at any time. Each is synchronized
 inside the block. The minimum pulse lengths and the waits after release are
 in the specification, section 8.2.
@@ -71,30 +93,70 @@ tied off inside the block.
 6 Hand-off views
 ================
 
-``make handoff`` builds the views below from the final database into
-``build/flow/handoff/``. Each Liberty view comes from a session with only its
-corner loaded, so that the fast view carries the fast clock-to-output delays,
-and from constraints without the ports' driving cell, which the chip's own
-drivers replace.
+``make handoff`` writes the views of a build from its final database. The
+base revision's views are in ``build/flow/handoff/``, and the final
+revision's, built with ``BUILD=build/final``, will be in
+``build/final/handoff/``. Both folders hold the files listed in the table
+below.
 
-=====================  ==========================================================
-View                   Contents
-=====================  ==========================================================
-``mlseg.gds``          the block's layout, SRAM cells merged
-``mlseg.lef``          abstract with pins, obstructions and TopMetal1 supply pins
-``mlseg_slow.lib``     timing model at ``slow_1p08V_125C``
-``mlseg_typ.lib``      timing model at ``typ_1p20V_25C``
-``mlseg_fast.lib``     timing model at ``fast_1p32V_m40C``
-``mlseg.v``            final netlist
-``mlseg_pg.v``         final netlist with supply connections
-``mlseg.spef``         extracted parasitics, nominal RC
-``mlseg_func.sdc``     functional-mode constraints, self-contained
-``mlseg_shift.sdc``    shift-mode constraints, self-contained
-=====================  ==========================================================
+=========================  ==========================================================  ==========================
+View                       Contents                                                    Corner and parasitics
+=========================  ==========================================================  ==========================
+``mlseg.gds``              the block's layout, SRAM cells merged                       none
+``mlseg.lef``              abstract with pins, obstructions and TopMetal1 supply pins  none
+``mlseg_synth.v``          netlist after synthesis                                     none
+``mlseg.v``                final netlist with the eight scan chains stitched           none
+``mlseg_pg.v``             final netlist with supply connections                       none
+``mlseg_scan_chains.tsv``  flip-flops of each scan chain in shift order, with clock    none
+``mlseg_slow.spef``        extracted parasitics                                        slow, capacitance x 1.12
+``mlseg_typ.spef``         extracted parasitics                                        typical, nominal
+``mlseg_fast.spef``        extracted parasitics                                        fast, capacitance x 0.88
+``mlseg_slow.lib``         timing model at ``slow_1p08V_125C``                         ``mlseg_slow.spef``
+``mlseg_typ.lib``          timing model at ``typ_1p20V_25C``                           ``mlseg_typ.spef``
+``mlseg_fast.lib``         timing model at ``fast_1p32V_m40C`` (SRAMs at -55 C)        ``mlseg_fast.spef``
+``mlseg_func.sdc``         functional-mode constraints, self-contained                 all three SPEFs
+``mlseg_shift.sdc``        shift-mode constraints, self-contained                      all three SPEFs
+=========================  ==========================================================  ==========================
 
-The kit's extraction rules hold one nominal corner, so one SPEF serves all
-three timing views, and the slow and fast views are about 11% less
-pessimistic in wire delay than the sign-off, which scales capacitance by 1.12
-and 0.88. The LEF leaves TopMetal2 free over the block, because the chip's
-grid reaches the TopMetal1 supply pins from it, and leaves the keep-out
-square unobstructed for the monitor.
+6.1 Parasitics
+--------------
+
+Each SPEF comes from an extraction of its own, with the kit's extraction rules
+(``IHP_rcx_patterns.rules``). These rules hold a single nominal model, and
+the sign-off timing derives its corners from it by scaling every capacitance,
+to ground and coupling alike, while the resistance stays nominal. The hand-off
+SPEFs are scaled the same way, so that the views carry the wire delays that
+the block was signed off with. A comment line after the header of each SPEF
+states its scaling. On the base revision, every net's capacitance in the
+three files agrees with the sign-off's parasitics to within 0.001%.
+
+6.2 Timing models
+-----------------
+
+Each Liberty view is written by OpenROAD's ``write_timing_model`` in a
+session of its own, with only its corner's cell and SRAM libraries loaded and
+only its corner's SPEF read, so that the fast view carries the fast
+clock-to-output delays. The table below gives the conditions that every
+timing model is written under.
+
+===========================  ==============================================================
+Condition                    Value
+===========================  ==============================================================
+Mode                         ``func``, with ``scan_en`` and ``test_mode`` held at 0
+Clocks                       ``clk`` and ``axi_clk`` propagated through the routed trees
+Constraints                  ``constraints/mlseg_func.sdc`` with its 5% early and late derates
+Input ports                  no driving cell, because the chip's own drivers replace it
+Cell area                    the die's area
+Supply pins                  ``VDD`` and ``VSS`` as ``pg_pin`` groups under a voltage map
+===========================  ==============================================================
+
+The SDC views keep the ports' driving cell and loads, because they state the
+conditions of the block's sign-off. Their port budgets count from the register
+nearest the mean clock arrival of the routed trees at all three corners.
+
+6.3 Abstract
+------------
+
+The LEF leaves TopMetal2 free over the block, because the chip's grid reaches
+the TopMetal1 supply pins from it, and leaves the keep-out square
+unobstructed for the monitor.

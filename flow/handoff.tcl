@@ -2,35 +2,64 @@
 # handoff.tcl : hand-off views of the final block
 # ==========================================================================
 
-# Usage: [HANDOFF_CORNER=slow|typ|fast | HANDOFF_MODE=func|shift] openroad -exit flow/handoff.tcl
-# With neither variable set, the session writes the layout views.
+# Usage: HANDOFF_VIEW=layout openroad -exit flow/handoff.tcl
+#        HANDOFF_VIEW=spef|liberty HANDOFF_CORNER=slow|typ|fast openroad ...
+#        HANDOFF_VIEW=sdc HANDOFF_MODE=func|shift openroad ...
 
-if {[info exists ::env(HANDOFF_CORNER)] && [info exists ::env(HANDOFF_MODE)]} {
-    error "set HANDOFF_CORNER or HANDOFF_MODE, not both"
+proc require_env {name} {
+    if {![info exists ::env($name)]} { error "$name is not set" }
+    return $::env($name)
 }
 
 # The Liberty view of a corner must come from a session with that corner
 # alone loaded, since with several loaded every view takes the slow corner's
 # clock-to-output and hides hold misses at the chip level.
-if {[info exists ::env(HANDOFF_CORNER)]} {
-    set view         liberty
-    set flow_corners [list $::env(HANDOFF_CORNER)]
-} elseif {[info exists ::env(HANDOFF_MODE)]} {
-    set view         sdc
-    set flow_corners {slow typ fast}
-} else {
-    set view         layout
-    set flow_corners slow
+set view [require_env HANDOFF_VIEW]
+switch $view {
+    layout {
+        set flow_corners slow
+    }
+    spef - liberty {
+        set handoff_corner [require_env HANDOFF_CORNER]
+        set flow_corners   [list $handoff_corner]
+    }
+    sdc {
+        set handoff_mode [require_env HANDOFF_MODE]
+        set flow_corners {slow typ fast}
+    }
+    default {
+        error "unknown hand-off view '$view'"
+    }
 }
 source flow/settings.tcl
 
 set handoff_dir $build_dir/handoff
-set spef_file   $handoff_dir/mlseg.spef
 file mkdir $handoff_dir
 
 read_stage final
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# --------------------------------------------------------------------------
+# Corner RC
+# --------------------------------------------------------------------------
+
+# The kit's rules hold a single nominal model (index 0). Sign-off extracts
+# with it once and derives its corners by scaling every capacitance, ground
+# and coupling alike, by 1.12 at slow and 0.88 at fast, with the resistance
+# left nominal. Each corner's SPEF is scaled the same way, so that the views
+# carry the wire delays that the block was signed off with.
+set rules_file $platform_dir/IHP_rcx_patterns.rules
+set cap_scale  {slow 1.12 typ 1.00 fast 0.88}
+
+proc spef_file {corner} {
+    return $::handoff_dir/mlseg_$corner.spef
+}
+
+proc rc_note {corner} {
+    format "%s corner: capacitance of %s x %.2f, resistance nominal" \
+        $corner [file tail $::rules_file] [dict get $::cap_scale $corner]
+}
 
 # --------------------------------------------------------------------------
 # Output files
@@ -62,25 +91,30 @@ proc replace_once {var pattern replacement} {
     }
 }
 
-set rc_note "nominal RC from IHP_rcx_patterns.rules, shared by the slow, typ and fast views"
+# --------------------------------------------------------------------------
+# Parasitics of one corner
+# --------------------------------------------------------------------------
+
+if {$view eq "spef"} {
+    set scale [dict get $cap_scale $handoff_corner]
+    set spef  [spef_file $handoff_corner]
+
+    define_process_corner -ext_model_index 0 $handoff_corner
+    extract_parasitics -ext_model_file $rules_file
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    write_spef $spef.tmp
+
+    set text [read_text $spef.tmp]
+    replace_once text {\*DESIGN_FLOW[^\n]*\n} "&// [rc_note $handoff_corner]\n"
+    write_text $spef.tmp $text
+    publish $spef
+}
 
 # --------------------------------------------------------------------------
 # Layout views
 # --------------------------------------------------------------------------
 
 if {$view eq "layout"} {
-    # Parasitics
-    # The kit's rules hold a single model (index 0) at nominal RC. One
-    # extraction therefore serves every corner, and the SPEF and the Liberty
-    # views record that instead of naming max and min corners.
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $spef_file.tmp
-    set spef [read_text $spef_file.tmp]
-    replace_once spef {\*DESIGN_FLOW[^\n]*\n} "&// $rc_note\n"
-    write_text $spef_file.tmp $spef
-    publish $spef_file
-
     # Keep-out obstructions
     # The routing obstructions over the keep-out are removed before the
     # abstract is written. Left in, their TopMetal2 square would close
@@ -133,26 +167,27 @@ if {$view eq "layout"} {
 # --------------------------------------------------------------------------
 
 if {$view eq "liberty"} {
-    set handoff_corner [lindex $flow_corners 0]
-    set lib_file       $handoff_dir/mlseg_$handoff_corner.lib
+    set spef     [spef_file $handoff_corner]
+    set lib_file $handoff_dir/mlseg_$handoff_corner.lib
 
-    # Constraints
-    # The timing model leaves out the ports' driving cell, because
-    # write_timing_model counts the clock port's driver into every arc.
+    # Parasitics and constraints
+    # The SPEF is read before the constraints, so that the port budgets take
+    # their reference register from the routed clock arrivals as in
+    # sign-off, and once more after them, because a load set after the
+    # first read is timed wrongly until the SPEF is read again. The timing
+    # model leaves out the ports' driving cell, because write_timing_model
+    # counts the clock port's driver into every arc.
+    read_spef $spef
     set ::mlseg_no_driver  1
     set ::clock_tree_built 1
     read_constraints 0
-
-    # Parasitics
-    # The SPEF is read after the constraints, because a load set after it is
-    # timed wrongly until it is read again.
-    read_spef $spef_file
+    read_spef $spef
     report_parasitic_annotation
 
     # Timing model
     write_timing_model -library_name mlseg_$handoff_corner $lib_file.tmp
     set lib [read_text $lib_file.tmp]
-    replace_once lib {comment\s*:\s*"";} "comment : \"func mode, $rc_note\";"
+    replace_once lib {comment\s*:\s*"";} "comment : \"func mode, [rc_note $handoff_corner]\";"
 
     # Cell area
     # The area is that of the die, and the attribute gets the semicolon that
@@ -190,13 +225,14 @@ if {$view eq "liberty"} {
 # --------------------------------------------------------------------------
 
 if {$view eq "sdc"} {
-    set handoff_mode $::env(HANDOFF_MODE)
-    set sdc_file     $handoff_dir/mlseg_$handoff_mode.sdc
+    set sdc_file $handoff_dir/mlseg_$handoff_mode.sdc
 
     # Parasitics
-    # The SPEF comes first, so that each port budget is tied to the register
+    # The SPEFs come first, so that each port budget is tied to the register
     # nearest the mean clock arrival of the routed trees, at all three corners.
-    read_spef $spef_file
+    foreach corner $flow_corners {
+        read_spef -corner $corner [spef_file $corner]
+    }
 
     # Constraints
     # The hand-off SDC keeps the ports' driving cell and loads, unlike the
