@@ -80,29 +80,52 @@ changes nothing and is answered ``OKAY``.
 3.1 Register map
 ----------------
 
-The register map is given below. Reserved bits read as 0.
+The register map is given below. Reserved bits read as 0. Offsets 0x18 and
+0x1C exist in revision 2 only. In revision 1 they are unmapped, so they are
+answered ``SLVERR`` and read 0.
 
-=======  ===============  ======  ============================================  ===========
-Offset   Name             Access  Fields                                        Reset
-=======  ===============  ======  ============================================  ===========
-0x00     ``ID``           RO      [31:16] 0x4D4C, [15:8] revision 1,            0x4D4C0105
-                                  [7:0] ``STAGES``
-0x04     ``WEIGHT``       RW      [7:0] neighbour weight ``W``                  0x00000010
-0x08     ``MIN_RUN``      RW      [3:0] minimum run ``M``                       0x00000002
-0x0C     ``THRESHOLD``    RW      [5:0] ``CONF_MIN``, statistics confidence     0x00000001
-                                  minimum
-0x10     ``STATUS``       mixed   [0] ``PROTOCOL_ERROR`` (W1C),                 0x00000000
-                                  [1] ``INIT_DONE`` (RO),
-                                  [24:16] ``ROW_BLOCKS`` (RO)
-0x14     ``FIELD_COUNT``  RO      [15:0] fields whose last label has been       0x00000000
-                                  transferred at the label port, modulo 65,536
-=======  ===============  ======  ============================================  ===========
+=======  ====================  ======  ==========================================  ===========
+Offset   Name                  Access  Fields                                      Reset
+=======  ====================  ======  ==========================================  ===========
+0x00     ``ID``                RO      [31:16] 0x4D4C, [15:8] revision (1 or 2),   0x4D4C0105,
+                                       [7:0] ``STAGES``                            0x4D4C0205
+0x04     ``WEIGHT``            RW      [7:0] neighbour weight ``W``                0x00000010
+0x08     ``MIN_RUN``           RW      [3:0] minimum run ``M``                     0x00000002
+0x0C     ``THRESHOLD``         RW      [5:0] ``CONF_MIN``, statistics confidence   0x00000001
+                                       minimum
+0x10     ``STATUS``            mixed   [0] ``PROTOCOL_ERROR`` (W1C),               0x00000000
+                                       [1] ``INIT_DONE`` (RO),
+                                       [24:16] ``ROW_BLOCKS`` (RO)
+0x14     ``FIELD_COUNT``       RO      [15:0] fields whose last label has been     0x00000000
+                                       transferred at the label port, modulo
+                                       65,536
+0x18     ``DISTANCE_LIMIT``    RW      [11:0] ``DIST_MAX``, unreliable limit       0x00000FFF
+0x1C     ``UNRELIABLE_COUNT``  RO      [16:0] unreliable labels of the most        0x00000000
+                                       recent field whose last label has been
+                                       transferred at the label port
+=======  ====================  ======  ==========================================  ===========
 
 ``ROW_BLOCKS`` is the learned row length ``L``, or 0 until the first row after a
 core reset has been framed. ``INIT_DONE`` is 1 once the initialization after
-a core reset is complete. ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS`` and
-``FIELD_COUNT`` are held in the core, so a core reset clears them and a
-register-file reset does not.
+a core reset is complete. ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS``,
+``FIELD_COUNT`` and ``UNRELIABLE_COUNT`` are held in the core, so a core reset
+clears them and a register-file reset does not.
+
+``ID`` reads 0x4D4C0105 in revision 1 and 0x4D4C0205 in revision 2.
+``DISTANCE_LIMIT`` is configuration like ``WEIGHT``, ``MIN_RUN`` and
+``THRESHOLD``, copied once a field (specification, section 9). ``DIST_MAX``
+spans two byte lanes, and each lane is written only with its strobe set. The
+reset value 4,095 lies above the largest weighted distance, 4,028, so no
+block is unreliable until software lowers it.
+
+``UNRELIABLE_COUNT`` changes in the same cycle as ``FIELD_COUNT``, at the
+transfer of the field's ``eof`` label, and counts that label too. It holds
+the count of one field and does not accumulate. A field holds at most
+129,600 blocks, so 17 bits never wrap. The two counters are separate reads,
+and a field can end between them. To read a matching pair, software reads
+``FIELD_COUNT``, then ``UNRELIABLE_COUNT``, then ``FIELD_COUNT`` again, and
+repeats when the two ``FIELD_COUNT`` values differ. A field whose last label
+is lost to a core reset leaves the count at 0.
 
 4 Concurrent requests
 =====================
@@ -118,14 +141,18 @@ their handshakes in one ``axi_clk`` cycle
 Write of 1 to ``PROTOCOL_ERROR`` in the cycle  the bit stays set (the new error wins)
 in which a new error is detected
 Configuration write during the field's copy    the copy takes the value held before the write; the
-(the edge at which the field enters stage 1)   write is seen by the next field
+(the edge at which the field enters stage 1),  write is seen by the next field
+``DISTANCE_LIMIT`` included
 Register-file reset reaching the registers     the field takes either the values before the reset or
 on the edge of a field's copy                  the reset values; the order is free
-Status read while the core is in reset         ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS`` and
-                                               ``FIELD_COUNT`` read 0
+Status read while the core is in reset         ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS``,
+                                               ``FIELD_COUNT`` and ``UNRELIABLE_COUNT`` read 0
 Status read in the cycle in which the core     the read returns the value held on the ``axi_clk`` edge
 reset is asserted or released                  that completes the AR handshake, either before or after
                                                the reset; each field is one or the other
+Read of ``FIELD_COUNT`` or                     the read returns the value held on the ``axi_clk`` edge
+``UNRELIABLE_COUNT`` in the cycle in which     that completes the AR handshake, either the old or the
+a field's ``eof`` label is transferred         new count
 ``lbl_ready`` low at a field boundary          the cascade stops with both fields in it; labels of both
                                                fields leave in order once it rises
 Region-row pass against the stream's           the stream's statistics update and the table readers
@@ -147,7 +174,8 @@ starts with the initial table of the specification, section 5.4.
 While ``axi_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer
 whose address or data handshake completed before the reset gets no response.
-The configuration registers return to their reset values.
+The configuration registers return to their reset values (``DISTANCE_LIMIT``
+to 0x00000FFF), and ``UNRELIABLE_COUNT`` keeps its value.
 
 The minimum reset lengths and the waits after each release are in the
 specification, section 8.2. Both resets may be asserted together or apart, in

@@ -49,6 +49,29 @@ Module                 Function
 ``mlseg_reset_sync``   reset synchronizer with test bypass
 =====================  ======================================================
 
+1.2 Revisions
+-------------
+
+The unit is built in two revisions in one outline, with the same keep-out,
+pins, ports, memories, latency and throughput. Revision 1 is the base and is
+the one this document describes. Revision 2, the final RTL drop, adds about
+2,300 cells. It classes a block whose weighted distances to both layer
+vectors of its region exceed a programmable limit as unreliable, gives it a
+class of its own on the label, keeps it out of the statistics and counts it
+in a status register. The sections below state where revision 2 differs.
+Software tells the two apart by the revision field of register ``ID``.
+
+The differences are summarized in the table below.
+
+==========================  ==========================  ======================================
+Item                        Revision 1                  Revision 2
+==========================  ==========================  ======================================
+``ID`` register             0x4D4C0105                  0x4D4C0205
+Label class                 0 or 1                      0, 1 or 2 (unreliable)
+Decision in each stage      background or foreground    unreliable, background or foreground
+Offsets 0x18 and 0x1C       unmapped                    ``DISTANCE_LIMIT``, ``UNRELIABLE_COUNT``
+==========================  ==========================  ======================================
+
 2 Data formats
 ==============
 
@@ -78,7 +101,8 @@ Each label carries the result for one block, in the order of the input beats.
 =========  ==========  ====================================================
 Bits       Field       Meaning
 =========  ==========  ====================================================
-[1:0]      ``class``   layer index of the block (bit 1 is 0 in this revision)
+[1:0]      ``class``   layer index of the block, or 2 for an unreliable
+                       block in revision 2 (bit 1 is 0 in revision 1)
 [2]        ``depth``   index of the region's background layer
 [13:3]     ``v0x``     region's layer-0 vector, x
 [24:14]    ``v0y``     region's layer-0 vector, y
@@ -86,6 +110,9 @@ Bits       Field       Meaning
 [46:36]    ``v1y``     region's layer-1 vector, y
 [47]       ``eof``     set on the field's last label
 =========  ==========  ====================================================
+
+An unreliable label carries its region's depth bit and layer vectors like any
+other label.
 
 2.3 Block word
 --------------
@@ -102,15 +129,16 @@ Bits       Field       Meaning
 [21:11]    ``y``       as the input beat
 [27:22]    ``conf``    as the input beat
 [28]       ``occl``    as the input beat
-[30:29]    ``code``    0 background, 1 foreground, 2 unlabelled, 3 no block
+[30:29]    ``code``    0 background, 1 foreground, 2 unlabelled or unreliable,
+                       3 no block
 [31]       ``field``   field parity, toggled at every field start
 =========  ==========  ====================================================
 
-Code 2 marks a real block that carries no plane yet (every block as it leaves
-the input port). Code 3 marks a word that is not a block: padding during a
-drain and the contents written by initialization. Every stage passes a code-3
-word on unchanged. Padding and initialization words are all zero except the
-code.
+Code 2 marks a real block that carries no plane (every block as it leaves the
+input port, and in revision 2 a block that a stage has decided unreliable).
+Code 3 marks a word that is not a block: padding during a drain and the
+contents written by initialization. Every stage passes a code-3 word on
+unchanged. Padding and initialization words are all zero except the code.
 
 2.4 Table entry and statistics word
 -----------------------------------
@@ -221,7 +249,8 @@ left and the previous stage's planes to the right and below.
 A neighbour is present when it lies inside the row (column 0 has no left
 neighbours, column ``L - 1`` no right ones), its code is 0 or 1, and its field
 bit equals the centre block's. Padding, initialization words, unlabelled
-blocks and blocks of another field are absent.
+blocks and blocks of another field are absent. In revision 2 an unreliable
+block carries code 2, so it is absent as well, whichever side it lies on.
 
 4.2 Scoring
 -----------
@@ -233,6 +262,20 @@ layer ``j``::
     a_j  = |x - vjx| + |y - vjy|            (12 bits)
     s_j  = min(a_j, 1023)
     dw_j = (s_j * conf) >> 4                (0 to 4,028)
+
+In revision 2 a real centre block (code other than 3) is unreliable when both
+distances exceed the limit ``DIST_MAX`` (register ``DISTANCE_LIMIT``)::
+
+    unreliable = (dw_0 > DIST_MAX) and (dw_1 > DIST_MAX)
+
+An unreliable block takes code 2 and no plane, and the costs below do not
+apply to it. The test needs no neighbour, and each stage makes it again for
+every real block, with the same outcome, since a stage does not tell an
+unreliable word from an unlabelled one. No weighted distance exceeds 4,028,
+so at the reset value 4,095 no block is unreliable and revision 2 labels
+exactly like revision 1. At ``DIST_MAX`` = 0 every block whose two distances
+are both above 0 is unreliable. A filler block has both distances at 0 and is
+never unreliable.
 
 The background plane belongs to layer ``depth`` and the foreground plane to
 layer ``1 - depth``. Let ``nb`` and ``nf`` be the numbers of present
@@ -260,6 +303,10 @@ A minimum run of 0 or 1 disables the rule. The decided word is the centre word
 with its code set to ``plane``. A code-3 centre word is passed on unchanged
 and leaves no left neighbour for the next block.
 
+In revision 2 an unreliable block also leaves no left neighbour, so the block
+after it is decided as at column 0 (``plane = pick``, ``n = 1``). A run that
+an unreliable block interrupts therefore starts again behind it.
+
 4.4 One-cycle loop
 ------------------
 
@@ -268,6 +315,11 @@ earlier by the same stage, so the decision closes in one cycle. The stage
 computes the costs for each value of ``p_left`` and of the comparison
 ``n_left < M`` ahead of the loop, and the loop itself is a select followed by
 the run-length update.
+
+In revision 2 the unreliable test is also computed ahead of the loop, and the
+loop becomes a three-way select (unreliable, background, foreground). Whether
+the left neighbour is present now also depends on the previous advance's
+outcome, so that term is part of the loop.
 
 4.5 Stage latency
 -----------------
@@ -289,6 +341,11 @@ For a counted label of layer ``j`` in region ``g``::
 
     sx    += x         sy   += y
     count += 1         hits += occl
+
+In revision 2 an unreliable label is not counted at all, whatever its
+confidence, so it adds nothing to ``sx``, ``sy``, ``count`` or ``hits``.
+A layer whose blocks in a region were all unreliable keeps its vector
+(section 5.3).
 
 The sums accumulate in registers over each run of 32 blocks of one region and
 reach the macro of layer ``j`` once a run by a read-modify-write.
@@ -457,12 +514,14 @@ the learned row length and every status bit that the core sets. Labels in
 flight are lost, and ``lbl_valid`` falls on the edge at which the reset
 reaches the core. After the release, initialization runs for 512 cycles with
 ``vec_ready`` low, then the next beat must carry ``sof``. The register file
-keeps its contents.
+keeps its contents. In revision 2 the core reset also clears
+``UNRELIABLE_COUNT``.
 
 A register-file reset alone (``axi_rst_n``) returns every configuration
 register to its reset value and ends any bus transfer in progress without a
 response. The core keeps running, and the next field takes the reset values
-(section 9). Status that the core holds is not cleared.
+(section 9). Status that the core holds is not cleared. In revision 2
+``DISTANCE_LIMIT`` returns to 4,095, and ``UNRELIABLE_COUNT`` keeps its value.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``vec_ready`` and ``lbl_valid`` are low while the core is in reset or
@@ -505,13 +564,13 @@ latch.
 ===============
 
 The core copies the configuration registers (``WEIGHT``, ``MIN_RUN`` and
-``THRESHOLD``) once a field. The copy takes the values that the registers hold
-on the ``clk`` edge at which the field's first block enters stage 1, and every
-stage and the statistics of that field use that copy. A write whose B response
-was sent before the field's ``sof`` beat is offered is seen by that field. A
-write whose response comes after the field's first label has left is seen only
-by a later field. Between the two, the order is free. The register map is in
-the interface description.
+``THRESHOLD``, and ``DISTANCE_LIMIT`` in revision 2) once a field. The copy
+takes the values that the registers hold on the ``clk`` edge at which the
+field's first block enters stage 1, and every stage and the statistics of that
+field use that copy. A write whose B response was sent before the field's
+``sof`` beat is offered is seen by that field. A write whose response comes
+after the field's first label has left is seen only by a later field. Between
+the two, the order is free. The register map is in the interface description.
 
 10 Timing budgets
 =================
@@ -531,6 +590,7 @@ Vector input                  3.5 ns outside, 4.9 ns inside          skid buffer
 Label output                  3.9 ns outside, 4.5 ns inside          output FIFO register drives the east pins
 Register bus                  8.7 ns outside of 17.39 ns             registered beside the north pins
 Decision loop                 one cycle                              precomputed candidates, select only
+                                                                     (three-way in revision 2)
 Advance enable and broadcast  one cycle over up to 2.3 mm            registered copies beside each tile's gate
 ============================  =====================================  =============================================
 

@@ -11,7 +11,8 @@ import numpy as np
 # ----------------------------------------------------------------------------
 
 STAGES          = 5
-REVISION        = 1
+REVISION_BASE   = 1
+REVISION_FINAL  = 2
 REGIONS         = 135
 REGION_COLUMNS  = 15
 REGION_SIZE     = 32
@@ -19,24 +20,30 @@ MIN_ROWS        = 48
 MAX_ROWS        = 270
 MAX_ROW_BLOCKS  = 480
 RUN_LIMIT       = 15
-DISTANCE_LIMIT  = 1023
+SPAN_LIMIT      = 1023
 
-CODE_BACKGROUND = 0
-CODE_FOREGROUND = 1
-CODE_UNLABELLED = 2
+CODE_BACKGROUND  = 0
+CODE_FOREGROUND  = 1
+CODE_UNLABELLED  = 2
+CODE_UNRELIABLE  = 2
+CLASS_UNRELIABLE = 2
 
-ADDR_ID          = 0x00
-ADDR_WEIGHT      = 0x04
-ADDR_MIN_RUN     = 0x08
-ADDR_THRESHOLD   = 0x0C
-ADDR_STATUS      = 0x10
-ADDR_FIELD_COUNT = 0x14
+ADDR_ID               = 0x00
+ADDR_WEIGHT           = 0x04
+ADDR_MIN_RUN          = 0x08
+ADDR_THRESHOLD        = 0x0C
+ADDR_STATUS           = 0x10
+ADDR_FIELD_COUNT      = 0x14
+ADDR_DISTANCE_LIMIT   = 0x18
+ADDR_UNRELIABLE_COUNT = 0x1C
 MAPPED_ADDRESSES = (ADDR_ID, ADDR_WEIGHT, ADDR_MIN_RUN, ADDR_THRESHOLD,
                     ADDR_STATUS, ADDR_FIELD_COUNT)
+FINAL_ADDRESSES  = MAPPED_ADDRESSES + (ADDR_DISTANCE_LIMIT, ADDR_UNRELIABLE_COUNT)
 
 RESET_WEIGHT    = 0x10
 RESET_MIN_RUN   = 0x2
 RESET_CONF_MIN  = 0x1
+RESET_DIST_MAX  = 0xFFF
 
 RESP_OKAY   = 0
 RESP_SLVERR = 2
@@ -111,7 +118,7 @@ def weighted_distances(x, y, conf, table, region):
     for layer in (0, 1):
         vx = entry[..., 2 * layer]
         vy = entry[..., 2 * layer + 1]
-        span = np.minimum(np.abs(x - vx) + np.abs(y - vy), DISTANCE_LIMIT)
+        span = np.minimum(np.abs(x - vx) + np.abs(y - vy), SPAN_LIMIT)
         distance.append((span * conf) >> 4)
     background = np.where(depth == 0, distance[0], distance[1])
     foreground = np.where(depth == 0, distance[1], distance[0])
@@ -144,9 +151,11 @@ def neighbour_counts_above(decided_row):
     return counts
 
 
-def relabel_stage(incoming, cost_background, cost_foreground, weight, min_run):
+def relabel_stage(incoming, cost_background, cost_foreground, weight, min_run, unreliable=None):
     """One stage over a whole field; incoming holds the previous stage's codes."""
     height, length = incoming.shape
+    if unreliable is None:
+        unreliable = np.zeros((height, length), dtype=bool)
     below_background, below_foreground = neighbour_counts_below(incoming)
     base_background = cost_background + weight * below_foreground
     base_foreground = cost_foreground + weight * below_background
@@ -157,43 +166,55 @@ def relabel_stage(incoming, cost_background, cost_foreground, weight, min_run):
     for row in range(height):
         row_background = (base_background[row] + weight * above_foreground).tolist()
         row_foreground = (base_foreground[row] + weight * above_background).tolist()
+        skipped = unreliable[row].tolist()
         decided = [0] * length
 
-        plane = 1 if row_foreground[0] < row_background[0] else 0
-        run = 1
-        decided[0] = plane
-        for column in range(1, length):
-            left = plane
-            left_run = run
+        # left is None where the row starts or an unreliable block stands
+        left = None
+        run = 0
+        for column in range(length):
+            if skipped[column]:
+                decided[column] = CODE_UNRELIABLE
+                left = None
+                continue
             cost_bg = row_background[column]
             cost_fg = row_foreground[column]
-            if left:
-                cost_bg += weight
-            else:
-                cost_fg += weight
-            pick = 1 if cost_fg < cost_bg else 0
-            if pick != left and left_run < min_run:
-                plane = left
-            else:
-                plane = pick
-            if plane == left:
-                run = left_run + 1 if left_run < RUN_LIMIT else RUN_LIMIT
-            else:
+            if left is None:
+                plane = 1 if cost_fg < cost_bg else 0
                 run = 1
+            else:
+                if left:
+                    cost_bg += weight
+                else:
+                    cost_fg += weight
+                pick = 1 if cost_fg < cost_bg else 0
+                if pick != left and run < min_run:
+                    plane = left
+                else:
+                    plane = pick
+                if plane == left:
+                    run = run + 1 if run < RUN_LIMIT else RUN_LIMIT
+                else:
+                    run = 1
             decided[column] = plane
+            left = plane
 
         planes[row] = decided
         above_background, above_foreground = neighbour_counts_above(planes[row])
     return planes
 
 
-def cascade(x, y, conf, table, weight, min_run, stages=STAGES):
+def cascade(x, y, conf, table, weight, min_run, stages=STAGES, dist_max=None):
+    """Planes after the last stage; dist_max None is the base revision."""
     height, length = x.shape
     region = region_map(height, length)
     cost_background, cost_foreground, depth = weighted_distances(x, y, conf, table, region)
+    unreliable = None
+    if dist_max is not None:
+        unreliable = (cost_background > dist_max) & (cost_foreground > dist_max)
     planes = np.full((height, length), CODE_UNLABELLED, dtype=np.int64)
     for _ in range(stages):
-        planes = relabel_stage(planes, cost_background, cost_foreground, weight, min_run)
+        planes = relabel_stage(planes, cost_background, cost_foreground, weight, min_run, unreliable)
     return planes, depth, region
 
 
@@ -211,6 +232,7 @@ def form_labels(layer, table, region):
 
 def field_statistics(x, y, conf, occl, layer, region, conf_min):
     """Per region and layer: sx, sy, count, hits as an array (2, REGIONS, 4)."""
+    # unreliable labels (class 2) fall in neither layer's mask
     counted = (conf >= 1) & (conf >= conf_min)
     statistics = np.zeros((2, REGIONS, 4), dtype=np.int64)
     for index in (0, 1):
@@ -250,14 +272,16 @@ class FieldResult:
     layer: np.ndarray
     statistics: np.ndarray
     closed_by_error: bool
+    dist_max: int | None = None
+    unreliable: int = 0
 
 
-def segment_field(payload, table, config, stages=STAGES):
+def segment_field(payload, table, config, stages=STAGES, dist_max=None):
     """Labels, planes, layers and statistics of one complete field (H x L payload words)."""
     weight, min_run, conf_min = config
     x, y, conf, occl = decode_payload(payload)
-    planes, depth, region = cascade(x, y, conf, table, weight, min_run, stages)
-    layer = planes ^ depth
+    planes, depth, region = cascade(x, y, conf, table, weight, min_run, stages, dist_max)
+    layer = np.where(planes == CODE_UNRELIABLE, CLASS_UNRELIABLE, planes ^ depth)
     labels = form_labels(layer, table, region)
     statistics = field_statistics(x, y, conf, occl, layer, region, conf_min)
     return labels, planes, layer, statistics
@@ -268,8 +292,13 @@ def segment_field(payload, table, config, stages=STAGES):
 # ----------------------------------------------------------------------------
 
 class MlsegModel:
-    def __init__(self, stages=STAGES):
+    def __init__(self, stages=STAGES, revision=REVISION_BASE):
+        if revision not in (REVISION_BASE, REVISION_FINAL):
+            raise ValueError(f"no revision {revision}")
         self.stages = stages
+        self.revision = revision
+        self.final = revision == REVISION_FINAL
+        self.mapped = FINAL_ADDRESSES if self.final else MAPPED_ADDRESSES
         self.labels = []
         self.fields = []
         self.field_open = False
@@ -282,6 +311,7 @@ class MlsegModel:
         self.weight = RESET_WEIGHT
         self.min_run = RESET_MIN_RUN
         self.conf_min = RESET_CONF_MIN
+        self.dist_max = RESET_DIST_MAX
 
     def core_reset(self):
         """Reset the core; returns the label index at which checking resumes."""
@@ -293,6 +323,7 @@ class MlsegModel:
         self.field_open = False
         self.protocol_error = 0
         self.field_count = 0
+        self.unreliable_count = 0
         self.rows = []
         self.row = []
         return len(self.labels)
@@ -313,12 +344,14 @@ class MlsegModel:
             self.conf_min = (self.conf_min & ~mask | data & mask) & 0x3F
         elif address == ADDR_STATUS and data & mask & 1:
             self.protocol_error = 0
-        return RESP_OKAY if address in MAPPED_ADDRESSES else RESP_SLVERR
+        elif address == ADDR_DISTANCE_LIMIT and self.final:
+            self.dist_max = (self.dist_max & ~mask | data & mask) & 0xFFF
+        return RESP_OKAY if address in self.mapped else RESP_SLVERR
 
     def read_register(self, address):
         address &= 0xFC
         if address == ADDR_ID:
-            data = 0x4D4C0000 | REVISION << 8 | self.stages
+            data = 0x4D4C0000 | self.revision << 8 | self.stages
         elif address == ADDR_WEIGHT:
             data = self.weight
         elif address == ADDR_MIN_RUN:
@@ -331,6 +364,10 @@ class MlsegModel:
             data = self.protocol_error | 1 << 1 | self.row_blocks << 16
         elif address == ADDR_FIELD_COUNT:
             data = self.field_count & 0xFFFF
+        elif address == ADDR_DISTANCE_LIMIT and self.final:
+            data = self.dist_max
+        elif address == ADDR_UNRELIABLE_COUNT and self.final:
+            data = self.unreliable_count
         else:
             return 0, RESP_SLVERR
         return data, RESP_OKAY
@@ -361,6 +398,7 @@ class MlsegModel:
         self.field_open = True
         self.field_bit ^= 1
         self.field_config = (self.weight, self.min_run, self.conf_min)
+        self.field_dist_max = self.dist_max if self.final else None
         self.field_error = False
         self.rows = []
         self.row = []
@@ -413,14 +451,18 @@ class MlsegModel:
     def _close_field(self):
         payload = self._complete_rows()
         table = self.tables[self.field_bit]
-        labels, planes, layer, statistics = segment_field(payload, table, self.field_config, self.stages)
+        labels, planes, layer, statistics = segment_field(payload, table, self.field_config, self.stages,
+                                                          self.field_dist_max)
         labels[-1] |= LABEL_EOF
         self.labels.extend(labels)
         self.tables[self.field_bit ^ 1] = update_table(table, statistics)
+        unreliable = int((layer == CLASS_UNRELIABLE).sum())
         self.fields.append(FieldResult(self.field_bit, payload.shape[0], payload.shape[1],
                                        self.field_config, labels, planes, layer, statistics,
-                                       self.field_error))
+                                       self.field_error, self.field_dist_max, unreliable))
         self.field_count += 1
+        if self.final:
+            self.unreliable_count = unreliable
         self.field_open = False
         self.rows = []
         self.row = []
@@ -432,6 +474,7 @@ class MlsegModel:
         # eof, because the field never closed.
         placed = sum(len(row) for row in self.rows) + len(self.row)
         payload = self._complete_rows()
-        labels, _, _, _ = segment_field(payload, self.tables[self.field_bit], self.field_config, self.stages)
+        labels, _, _, _ = segment_field(payload, self.tables[self.field_bit], self.field_config, self.stages,
+                                        self.field_dist_max)
         self.labels.extend(label & ~LABEL_EOF for label in labels[:placed])
         self.field_open = False

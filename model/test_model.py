@@ -55,7 +55,8 @@ def planes_of(model):
     return model.fields[-1].planes
 
 
-def reference_field(vectors, confidence, occlusion, table, weight, min_run, conf_min, stages=mm.STAGES):
+def reference_field(vectors, confidence, occlusion, table, weight, min_run, conf_min, stages=mm.STAGES,
+                    dist_max=None):
     """Straight reading of the window, scoring and run rules, block by block."""
     height, length = confidence.shape
     incoming = [[mm.CODE_UNLABELLED] * length for _ in range(height)]
@@ -82,8 +83,11 @@ def reference_field(vectors, confidence, occlusion, table, weight, min_run, conf
                 weighted = []
                 for vx, vy in ((v0x, v0y), (v1x, v1y)):
                     weighted.append((min(abs(x - vx) + abs(y - vy), 1023) * conf) >> 4)
+                if dist_max is not None and min(weighted) > dist_max:
+                    decided[row][column] = 2
+                    continue
 
-                left_present = column > 0
+                left_present = column > 0 and decided[row][column - 1] in (0, 1)
                 left = decided[row][column - 1] if left_present else None
                 cost_bg = weighted[depth] + weight * (nf + (left_present and left == 1))
                 cost_fg = weighted[1 - depth] + weight * (nb + (left_present and left == 0))
@@ -102,11 +106,11 @@ def reference_field(vectors, confidence, occlusion, table, weight, min_run, conf
         for column in range(length):
             region = (row // 32) * 15 + column // 32
             v0x, v0y, v1x, v1y, depth = (int(value) for value in table[region])
-            layer = incoming[row][column] ^ depth
+            layer = 2 if incoming[row][column] == 2 else incoming[row][column] ^ depth
             labels.append(layer | depth << 2 | (v0x & 0x7FF) << 3 | (v0y & 0x7FF) << 14
                           | (v1x & 0x7FF) << 25 | (v1y & 0x7FF) << 36)
             conf = int(confidence[row, column])
-            if conf >= 1 and conf >= conf_min:
+            if layer != 2 and conf >= 1 and conf >= conf_min:
                 x, y = vectors[row][column]
                 entry = sums.setdefault((region, layer), [0, 0, 0, 0])
                 entry[0] += x
@@ -466,19 +470,7 @@ def read_hex(path):
     return [int(line, 16) for line in lines[1:]]
 
 
-@pytest.mark.parametrize("name", ["bus", "protocol", "reset_sweep"])
-def test_case_file_replays(tmp_path, name):
-    import gen_cases
-
-    gen_cases.CASES[name]().write_files(tmp_path)
-    stim = read_hex(tmp_path / f"{name}.stim.hex")
-    expected = read_hex(tmp_path / f"{name}.labels.hex")
-    assert stim[0] >> 56 == 0xFE
-    assert (stim[0] >> 32) & 0xFFFFFF == len(stim)
-    assert stim[0] & 0xFFFFFFFF == len(expected)
-    assert stim[-1] >> 56 == 0xFF
-
-    model = MlsegModel()
+def replay(stim, model):
     for word in stim[1:-1]:
         op, field, data = word >> 56, (word >> 32) & 0xFFFFFF, word & 0xFFFFFFFF
         if op == 0x00:
@@ -497,9 +489,327 @@ def test_case_file_replays(tmp_path, name):
             assert data >= 4
         else:
             assert op == 0x04
+
+
+@pytest.mark.parametrize("name", ["bus", "protocol", "reset_sweep"])
+def test_case_file_replays(tmp_path, name):
+    import gen_cases
+
+    gen_cases.CASES[name]().write_files(tmp_path)
+    stim = read_hex(tmp_path / f"{name}.stim.hex")
+    expected = read_hex(tmp_path / f"{name}.labels.hex")
+    assert stim[0] >> 56 == 0xFE
+    assert (stim[0] >> 32) & 0xFFFFFF == len(stim)
+    assert stim[0] & 0xFFFFFFFF == len(expected)
+    assert stim[-1] >> 56 == 0xFF
+
+    model = MlsegModel()
+    replay(stim, model)
     assert model.labels == expected
 
     again = tmp_path / "again"
     again.mkdir()
     gen_cases.CASES[name]().write_files(again)
     assert (again / f"{name}.stim.hex").read_text() == (tmp_path / f"{name}.stim.hex").read_text()
+
+
+# ----------------------------------------------------------------------------
+# Final revision
+# ----------------------------------------------------------------------------
+
+def final_model(dist_max=None, weight=None, min_run=None, stages=mm.STAGES):
+    model = MlsegModel(stages=stages, revision=mm.REVISION_FINAL)
+    if dist_max is not None:
+        model.write_register(mm.ADDR_DISTANCE_LIMIT, dist_max)
+    if weight is not None:
+        model.write_register(mm.ADDR_WEIGHT, weight)
+    if min_run is not None:
+        model.write_register(mm.ADDR_MIN_RUN, min_run)
+    return model
+
+
+def classes_of(labels):
+    return [label & 0x3 for label in labels]
+
+
+def test_unreliable_at_the_limit():
+    # At conf 16 a weighted distance equals its span. Against the initial
+    # table, (16, y) lies 16 + |y| from both (0, 0) and (32, 0), and (17, y)
+    # one closer to layer 1. With DIST_MAX = 100: (16, 85) is 101 from both
+    # and unreliable, (17, 84) is 101 and 99, and (16, 84) is 100 and 100.
+    vectors, conf = stripe_field(32, 48, set(), conf=16)
+    vectors[5][4] = (16, 85)
+    vectors[5][12] = (17, 84)
+    vectors[5][20] = (16, 84)
+    vectors[9][4] = (-1, 84)
+    model = final_model(dist_max=100)
+    labels = run_field(model, field_words(vectors, conf))
+    classes = np.array(classes_of(labels)).reshape(48, 32)
+    assert sorted(zip(*np.nonzero(classes == 2))) == [(5, 4)]
+    assert model.fields[0].unreliable == 1
+
+    model = final_model(dist_max=99)
+    run_field(model, field_words(vectors, conf))
+    assert sorted(zip(*np.nonzero(model.fields[0].layer == 2))) == [(5, 4), (5, 20)]
+
+
+def test_unreliable_at_zero_and_full_limit():
+    rng = np.random.default_rng(5)
+    vectors = [[(int(rng.integers(-200, 200)), int(rng.integers(-200, 200))) for _ in range(64)] for _ in range(48)]
+    conf = rng.integers(0, 64, (48, 64))
+    vectors[3][3] = (0, 0)
+    vectors[3][4] = (32, 0)
+    vectors[3][5] = (3, 4)
+    conf[3, 3:5] = 63
+    conf[3, 5] = 2
+    words = field_words(vectors, conf)
+
+    base = MlsegModel()
+    model = final_model()
+    assert run_field(model, words) == run_field(base, words)
+    model = final_model(dist_max=4095)
+    assert run_field(model, words) == run_field(MlsegModel(), words)
+
+    # At 0 a block stays reliable only with a distance of 0, which takes a
+    # vector on a layer, conf 0, or span * conf below 16.
+    model = final_model(dist_max=0)
+    run_field(model, words)
+    layer = model.fields[0].layer
+    assert (layer[conf == 0] != 2).all()
+    assert (layer[3, 3:6] != 2).all()
+    x, y, c, _ = mm.decode_payload(np.array(words).reshape(48, 64) & mm.PAYLOAD_MASK)
+    background, foreground, _ = mm.weighted_distances(x, y, c, mm.initial_table(), mm.region_map(48, 64))
+    assert ((layer == 2) == ((background > 0) & (foreground > 0))).all()
+
+
+def test_saturated_distance_against_limits():
+    vectors, conf = stripe_field(32, 48, set(), conf=63)
+    vectors[7][7] = (1023, 1023)
+    vectors[8][8] = (-1024, 1023)
+    for limit, unreliable in ((4095, 0), (4028, 0), (4027, 2)):
+        model = final_model(dist_max=limit)
+        run_field(model, field_words(vectors, conf))
+        assert model.fields[0].unreliable == unreliable
+
+
+def test_unreliable_neighbour_is_absent():
+    # One stage, W = 16, M = 0. In stage 1 the right and lower neighbours
+    # are unlabelled, so row 0 sees its left neighbour alone. At conf 16 the
+    # block w = (20, 0) is 20 from (0, 0) and 12 from (32, 0), and v = (12, 0)
+    # the other way round. After a background block w costs 20 against
+    # 12 + 16 and stays background. After an unreliable block it has no left
+    # neighbour and takes the foreground, and v stays background, which an
+    # unreliable block taken as either plane would overturn.
+    symbols = {"b": (0, 0), "u": (-500, 300), "w": (20, 0), "v": (12, 0)}
+    rows = ["b" * 32] * 48
+    rows[0] = "bbbbbbbbbbuwbbbbbbbbwbbbbbuvbbbb"
+    rows[2] = "u" * 32
+    rows[3] = "w" * 32
+    rows[5] = "u" * 32
+    rows[6] = "v" * 32
+    vectors = [[symbols[symbol] for symbol in row] for row in rows]
+    conf = np.full((48, 32), 16)
+    conf[np.array([[symbol == "u" for symbol in row] for row in rows])] = 40
+    model = final_model(dist_max=200, weight=16, min_run=0, stages=1)
+    run_field(model, field_words(vectors, conf))
+    planes = model.fields[0].planes
+    assert "".join("bfu"[int(plane)] for plane in planes[0]) == "bbbbbbbbbbufbbbbbbbbbbbbbbubbbbb"
+    assert (planes[2] == 2).all() and (planes[5] == 2).all()
+    assert (planes[3] == 1).all()
+    assert not planes[6].any()
+
+
+def test_run_rule_restarts_after_unreliable_block():
+    # W = 0 leaves the run rule alone. With M = 3 the foreground block after
+    # the unreliable one is taken on its own pick with a run of 1, and holds
+    # the next two background blocks. If the unreliable block passed its
+    # left neighbour's plane on, the run would already be 2 there.
+    pattern = "bbbbbbbfufbbbbbbbbbbbbbbbbbbbbbu"
+    expected = "bbbbbbbfufffbbbbbbbbbbbbbbbbbbbu"
+    symbols = {"b": (0, 0), "f": (32, 0), "u": (-500, 300)}
+    vectors = [[symbols[symbol] for symbol in pattern] for _ in range(48)]
+    conf = np.full((48, 32), 32)
+    model = final_model(dist_max=300, weight=0, min_run=3)
+    run_field(model, field_words(vectors, conf))
+    decided = "".join("bfu"[int(plane)] for plane in model.fields[0].planes[0])
+    assert decided == expected
+    assert (model.fields[0].planes == model.fields[0].planes[0]).all()
+
+
+@pytest.mark.parametrize("seed", [4, 5, 6])
+def test_final_cascade_matches_block_by_block_reading(seed):
+    rng = np.random.default_rng(seed)
+    length, height = 64, 48
+    weight = int(rng.integers(0, 40))
+    min_run = int(rng.integers(0, 16))
+    conf_min = int(rng.integers(0, 30))
+    dist_max = int(rng.integers(100, 1500))
+    table = mm.initial_table()
+    table[:, 0:4] = rng.integers(-80, 80, (mm.REGIONS, 4))
+    table[:, 4] = rng.integers(0, 2, mm.REGIONS)
+
+    centres = rng.integers(-400, 400, (4, 2))
+    choice = rng.integers(0, 4, (height, length))
+    noise = rng.integers(-12, 13, (height, length, 2))
+    vectors = [[(int(centres[choice[r, c], 0] + noise[r, c, 0]), int(centres[choice[r, c], 1] + noise[r, c, 1]))
+                for c in range(length)] for r in range(height)]
+    conf = rng.integers(0, 64, (height, length))
+    occl = rng.integers(0, 2, (height, length))
+
+    model = final_model(dist_max=dist_max, weight=weight, min_run=min_run)
+    model.tables[0] = table.copy()
+    model.write_register(mm.ADDR_THRESHOLD, conf_min)
+    labels = run_field(model, field_words(vectors, conf, occl))
+
+    planes, expected_labels, expected_table = reference_field(vectors, conf, occl, table, weight, min_run, conf_min,
+                                                              dist_max=dist_max)
+    assert 0.05 < (np.array(planes) == 2).mean() < 0.9
+    assert (planes_of(model) == np.array(planes)).all()
+    assert labels == expected_labels
+    assert (model.tables[1] == expected_table).all()
+
+
+def test_class_code_on_labels():
+    vectors, conf = stripe_field(64, 48, set(range(40, 44)), conf=30)
+    vectors[2][2] = (-700, 0)
+    vectors[47][63] = (600, -600)
+    model = final_model(dist_max=500)
+    labels = run_field(model, field_words(vectors, conf))
+    for index, label in enumerate(labels):
+        fields = unpack_label(label)
+        unreliable = index in (2 * 64 + 2, len(labels) - 1)
+        assert (fields["class"] == 2) == unreliable
+        assert fields["class"] in (0, 1, 2)
+        assert (fields["depth"], fields["v0x"], fields["v0y"], fields["v1x"], fields["v1y"]) == (0, 0, 0, 32, 0)
+    assert unpack_label(labels[-1])["eof"] == 1
+
+
+def test_unreliable_labels_stay_out_of_statistics():
+    # Far blocks inside a foreground stripe carry every occlusion hit. Left
+    # in the statistics they pull layer 1's vector and flip region 0's depth.
+    vectors, conf = stripe_field(32, 48, set(range(20, 28)), stripe=(32, 0), conf=40)
+    occl = np.zeros((48, 32), dtype=int)
+    for row in range(0, 48, 2):
+        vectors[row][24] = (900, 40)
+        occl[row, 24] = 1
+    plain = MlsegModel()
+    run_field(plain, field_words(vectors, conf, occl))
+    assert (plain.fields[0].layer[0::2, 24] == 1).all()
+    # region 0 holds 8 x 32 stripe blocks, 16 of them far: (240 * 32 + 16 * 900) / 256
+    assert tuple(plain.tables[1][0]) == (0, 0, 86, 2, 1)
+
+    model = final_model(dist_max=1000)
+    run_field(model, field_words(vectors, conf, occl))
+    assert (model.fields[0].layer[0::2, 24] == 2).all()
+    statistics = model.fields[0].statistics
+    assert statistics[0, 0, 2] + statistics[1, 0, 2] == 1024 - 16
+    assert statistics[:, 0, 3].sum() == 0
+    assert tuple(model.tables[1][0]) == (0, 0, 32, 0, 0)
+
+
+def test_unreliable_count_register():
+    vectors, conf = stripe_field(32, 48, set(), conf=40)
+    far = [row[:] for row in vectors]
+    for row in range(0, 48, 3):
+        far[row][row % 32] = (-900, -900)
+    far[47][31] = (-900, -900)
+    model = final_model(dist_max=2000)
+    assert model.read_register(mm.ADDR_UNRELIABLE_COUNT) == (0, mm.RESP_OKAY)
+    run_field(model, field_words(far, conf))
+    assert model.read_register(mm.ADDR_UNRELIABLE_COUNT)[0] == 17
+    assert unpack_label(model.labels[-1])["class"] == 2
+    assert model.write_register(mm.ADDR_UNRELIABLE_COUNT, 0) == mm.RESP_OKAY
+    assert model.read_register(mm.ADDR_UNRELIABLE_COUNT)[0] == 17
+
+    # a field with none, a register-file reset, a core reset
+    run_field(model, field_words(vectors, conf))
+    assert model.read_register(mm.ADDR_UNRELIABLE_COUNT)[0] == 0
+    run_field(model, field_words(far, conf))
+    model.register_file_reset()
+    assert model.read_register(mm.ADDR_UNRELIABLE_COUNT)[0] == 17
+    assert model.read_register(mm.ADDR_DISTANCE_LIMIT)[0] == 0xFFF
+    run_field(model, field_words(far, conf)[:700])
+    model.core_reset()
+    assert model.read_register(mm.ADDR_UNRELIABLE_COUNT)[0] == 0
+
+    # an open field leaves the count of the last closed one
+    model = final_model(dist_max=2000)
+    run_field(model, field_words(far, conf))
+    run_field(model, field_words(far, conf)[:-1])
+    assert model.read_register(mm.ADDR_UNRELIABLE_COUNT)[0] == 17
+    assert model.read_register(mm.ADDR_FIELD_COUNT)[0] == 1
+
+
+def test_unreliable_count_of_a_full_field():
+    words = [pack_beat(-1000, 1000, 63, sof=index == 0, eor=index % 480 == 479, eof=index == 129599)
+             for index in range(129600)]
+    model = final_model(dist_max=0)
+    run_field(model, words)
+    assert model.read_register(mm.ADDR_UNRELIABLE_COUNT)[0] == 129600
+
+
+def test_distance_limit_copied_at_field_start():
+    vectors, conf = stripe_field(32, 48, set(), conf=16)
+    vectors[20][5] = (16, 185)
+    words = field_words(vectors, conf)
+    model = final_model(dist_max=150)
+    run_field(model, words[:9 * 32])
+    model.write_register(mm.ADDR_DISTANCE_LIMIT, 300)
+    run_field(model, words[9 * 32:])
+    run_field(model, words)
+    assert [field.dist_max for field in model.fields] == [150, 300]
+    assert [field.unreliable for field in model.fields] == [1, 0]
+
+
+def test_final_register_map():
+    model = final_model()
+    assert model.read_register(mm.ADDR_ID) == (0x4D4C0205, mm.RESP_OKAY)
+    assert model.read_register(mm.ADDR_DISTANCE_LIMIT) == (0xFFF, mm.RESP_OKAY)
+    assert model.write_register(mm.ADDR_DISTANCE_LIMIT | 3, 0xFFFFF123) == mm.RESP_OKAY
+    assert model.read_register(mm.ADDR_DISTANCE_LIMIT)[0] == 0x123
+    model.write_register(mm.ADDR_DISTANCE_LIMIT, 0x00000A00, strobe=0x2)
+    assert model.read_register(mm.ADDR_DISTANCE_LIMIT)[0] == 0xA23
+    model.write_register(mm.ADDR_DISTANCE_LIMIT, 0x000000FF, strobe=0x2)
+    assert model.read_register(mm.ADDR_DISTANCE_LIMIT)[0] == 0x023
+    assert model.read_register(0x20) == (0, mm.RESP_SLVERR)
+    model.register_file_reset()
+    assert model.read_register(mm.ADDR_DISTANCE_LIMIT)[0] == 0xFFF
+
+    base = MlsegModel()
+    assert base.write_register(mm.ADDR_DISTANCE_LIMIT, 5) == mm.RESP_SLVERR
+    assert base.read_register(mm.ADDR_DISTANCE_LIMIT) == (0, mm.RESP_SLVERR)
+    assert base.read_register(mm.ADDR_UNRELIABLE_COUNT) == (0, mm.RESP_SLVERR)
+
+
+def test_base_cases_unchanged_on_the_final_revision(monkeypatch):
+    import gen_cases
+
+    base_files = {}
+    for name in gen_cases.CASES:
+        if name != "workload":
+            base_files[name] = gen_cases.CASES[name]()
+
+    def final(stages=mm.STAGES, revision=mm.REVISION_BASE):
+        return MlsegModel(stages, mm.REVISION_FINAL)
+
+    monkeypatch.setattr(gen_cases, "MlsegModel", final)
+    differ = set()
+    for name, base in base_files.items():
+        case = gen_cases.CASES[name]()
+        assert case.model.labels == base.model.labels
+        if case.ops != base.ops:
+            differ.add(name)
+    assert differ == {"bus"}
+
+
+@pytest.mark.parametrize("name", ["limit_edge", "reset", "copy", "bus"])
+def test_final_case_file_replays(tmp_path, name):
+    import gen_cases
+
+    gen_cases.FINAL_CASES[name]().write_files(tmp_path)
+    stim = read_hex(tmp_path / f"{name}.stim.hex")
+    expected = read_hex(tmp_path / f"{name}.labels.hex")
+    model = MlsegModel(revision=mm.REVISION_FINAL)
+    replay(stim, model)
+    assert model.labels == expected
+    assert any(label & 0x3 == 2 for label in expected) == (name != "bus")
