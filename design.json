@@ -34,7 +34,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
-      "+test=geometry",
+      "+test=geometry,swapped",
       "+test=drain",
       "+test=protocol",
       "+test=core_reset",

@@ -774,6 +774,61 @@ def case_config():
     return case
 
 
+def case_swapped():
+    case = Case("swapped")
+    length, height = 64, 64
+    still = (0, 0)
+    mover = (24, 80)
+    rows = np.arange(height)[:, None]
+    columns = np.arange(length)[None, :]
+
+    # Regions 0 and 16 keep layer 0 as the background, regions 1 and 15 end
+    # with layer 1 as the background, so the four meet at one corner.
+    swapped = ((rows // 32) ^ (columns // 32)) == 1
+    half = (columns % 2) == 0
+
+    def setup_field(first, second, occluded):
+        x = np.where(half, first[0], second[0])
+        y = np.where(half, first[1], second[1])
+        occl = (occluded & half & (rows % 4 == 0)).astype(np.int64)
+        return (x & 0x7FF) | (y & 0x7FF) << 11 | 63 << 22 | occl << 28
+
+    # Two fields at weight 0 and no minimum run move the vectors. The first
+    # pulls v0 of the swapped regions away from the background and v1 of the
+    # others toward the mover. In the second the background lands in v1 and
+    # the mover in v0 of the swapped regions, and the occlusion hits of the
+    # background set their depth bit to 1.
+    case.write_config(0, 0, 1)
+    case.field(np.where(swapped, setup_field((0, 64), (0, 64), False), setup_field(still, (32, 64), True)))
+    case.field(setup_field(still, mover, True))
+    case.settle()
+
+    table = case.model.tables[case.model.field_bit ^ 1]
+    for region, entry in ((0, (*still, *mover, 0)), (16, (*still, *mover, 0)),
+                          (1, (*mover, *still, 1)), (15, (*mover, *still, 1))):
+        if tuple(table[region]) != entry:
+            raise ValueError(f"swapped: region {region} holds {tuple(table[region])}, not {entry}")
+
+    # Still background across both borders, with the mover on the corner
+    # where the four regions meet, and low-confidence speckle of each motion
+    # for the neighbour terms to clean up on either side of a border.
+    rng = np.random.default_rng(27)
+    for index, setting in enumerate(((16, 2, 1), (40, 4, 8))):
+        case.write_config(*setting)
+        inside = ((rows - 31.5) ** 2 + (columns - 31.5) ** 2) <= (9 + 3 * index) ** 2
+        speckle = rng.random((height, length)) < 0.12
+        moving = inside ^ speckle
+        x = np.where(moving, mover[0], still[0]) + rng.integers(-2, 3, (height, length))
+        y = np.where(moving, mover[1], still[1]) + rng.integers(-2, 3, (height, length))
+        conf = np.where(speckle, rng.integers(1, 9, (height, length)), rng.integers(6, 64, (height, length)))
+        conf = np.where(rng.random((height, length)) < 0.03, 0, conf)
+        occl = (rng.random((height, length)) < 0.05).astype(np.int64)
+        case.field((x & 0x7FF) | (y & 0x7FF) << 11 | conf << 22 | occl << 28)
+        case.settle()
+    case.read_config()
+    return case
+
+
 def case_random():
     case = Case("random")
     rng = np.random.default_rng(2024)
@@ -1459,6 +1514,7 @@ CASES = {
     "reset_sweep": case_reset_sweep,
     "bus": case_bus,
     "config": case_config,
+    "swapped": case_swapped,
     "random": case_random,
 }
 
