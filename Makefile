@@ -187,17 +187,28 @@ check-floorplan: place
 	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(LOGS)/check_floorplan.log | sed -n '/^Check /,$$p'
 
-# Shows that the check fails on a copy of the database with a macro flipped.
+# Shows that each rule of the check fails on a copy of the database with a
+# known fault: a turned macro, a wide die with a short core, and a stage
+# region overfilled by a final-revision share far above the plan's.
+FLOORPLAN_FAULTS := orient:^macro.orientation outline:^die.aspect outline:^outline.utilization density:^stage.*region
+
 check-floorplan-demo: place
-	@mkdir -p $(LOGS) $(BUILD)/demo
-	FLIP_IN=$(BUILD)/place.odb FLIP_OUT=$(BUILD)/demo/flipped.odb $(OPENROAD) flow/flip_macro.tcl \
-	    > $(LOGS)/flip_macro.log 2>&1
-	@if CHECK_DB=$(BUILD)/demo/flipped.odb $(OPENROAD) scripts/check_floorplan.tcl \
-	        > $(LOGS)/check_floorplan_demo.log 2>&1; then \
-	    echo "check-floorplan-demo: the check passed a flipped macro"; exit 1; \
-	fi
-	@grep -A1 -E "^macro orientation|check\(s\) failed" $(LOGS)/check_floorplan_demo.log
-	@echo "check-floorplan-demo: the check failed on the flipped macro, as it must"
+	@rm -rf $(BUILD)/demo && mkdir -p $(LOGS) $(BUILD)/demo
+	@for entry in $(FLOORPLAN_FAULTS); do \
+	    fault=$${entry%%:*}; rule=$${entry#*:}; db=$(BUILD)/demo/$$fault.odb; share=7600; \
+	    if [ $$fault = density ]; then db=$(BUILD)/place.odb; share=60000; \
+	    elif [ ! -f $$db ]; then FLIP_IN=$(BUILD)/place.odb FLIP_OUT=$$db FLIP_FAULT=$$fault $(OPENROAD) flow/flip_macro.tcl \
+	        > $(LOGS)/flip_$$fault.log 2>&1 || { tail -5 $(LOGS)/flip_$$fault.log; exit 1; }; fi; \
+	    if CHECK_DB=$$db CHECK_FINAL_SHARE=$$share $(OPENROAD) scripts/check_floorplan.tcl \
+	        > $(LOGS)/check_floorplan_$$fault.log 2>&1; then \
+	        echo "check-floorplan-demo: the check passed the $$fault fault"; exit 1; \
+	    fi; \
+	    if ! grep -E "$$rule" $(LOGS)/check_floorplan_$$fault.log | grep -q FAIL; then \
+	        echo "check-floorplan-demo: the $$fault fault failed, but not by its rule"; exit 1; \
+	    fi; \
+	    grep -E "$$rule" $(LOGS)/check_floorplan_$$fault.log | grep FAIL | head -2; \
+	    echo "check-floorplan-demo: the check failed on the $$fault fault, as it must"; \
+	done
 
 ci-flow: place report check-constraints check-floorplan
 

@@ -316,10 +316,11 @@ computes the costs for each value of ``p_left`` and of the comparison
 ``n_left < M`` ahead of the loop, and the loop itself is a select followed by
 the run-length update.
 
-In revision 2 the unreliable test is also computed ahead of the loop, and the
-loop becomes a three-way select (unreliable, background, foreground). Whether
-the left neighbour is present now also depends on the previous advance's
-outcome, so that term is part of the loop.
+In revision 2 the unreliable flags of the centre block and of its left
+neighbour are registered ahead of the loop. The left neighbour's flag removes
+it from the neighbour terms and from the run rule before the loop, and the
+centre block's flag only chooses the output code (2, or the decided plane).
+The plane and run-length loop itself is the same select as in revision 1.
 
 4.5 Stage latency
 -----------------
@@ -344,8 +345,16 @@ For a counted label of layer ``j`` in region ``g``::
 
 In revision 2 an unreliable label is not counted at all, whatever its
 confidence, so it adds nothing to ``sx``, ``sy``, ``count`` or ``hits``.
-A layer whose blocks in a region were all unreliable keeps its vector
-(section 5.3).
+A layer with no counted block in a region keeps its vector, and with no hits
+on either layer the depth bit is kept (section 5.3).
+
+Note that an unreliable block can never pull a layer vector towards itself.
+A region whose motion lies farther than ``DIST_MAX`` from both of its layer
+vectors therefore stays unreliable in every later field, and so does every
+region after a core reset, which restores the initial table, if the scene
+moves faster than the limit allows. Software must keep ``DIST_MAX`` at 4,095
+until the table has settled after a core reset or a scene cut, and lower it
+only then.
 
 The sums accumulate in registers over each run of 32 blocks of one region and
 reach the macro of layer ``j`` once a run by a read-modify-write.
@@ -590,68 +599,137 @@ Vector input                  3.5 ns outside, 4.9 ns inside          skid buffer
 Label output                  3.9 ns outside, 4.5 ns inside          output FIFO register drives the east pins
 Register bus                  8.7 ns outside of 17.39 ns             registered beside the north pins
 Decision loop                 one cycle                              precomputed candidates, select only
-                                                                     (three-way in revision 2)
+                                                                     (unreliable flags registered ahead)
 Advance enable and broadcast  one cycle over up to 2.3 mm            registered copies beside each tile's gate
 ============================  =====================================  =============================================
 
 11 Floorplan
 ============
 
-The macros take over half of the core, so the floorplan is built from stage
-tiles. A tile is a channel of stage logic about 223 um wide between two line
-buffers whose pin edges face it, the lower one mirrored and the upper one in
-R0. Tiles sit in a 3 x 2 grid with streets between the columns.
+The fourteen macros take 62% of the core, so the floorplan is built from
+tiles. A stage tile is a channel of stage logic between the stage's two line
+buffers, which stand turned (``lb1`` in R90 on the west, ``lb2`` in R270 on
+the east) with their pin edges facing the channel. Two rows of tiles fill the
+height, with a spine between them that carries the stage hops, the table
+broadcast and the clock trunk.
 
-Where the two tile rows meet, the upper line buffers of the bottom row and the
-lower ones of the top row form a wall 440 um high that blocks Metal1 to Metal4.
-About 390 nets cross it (stage hops, the table broadcast, the statistics feed,
-the advance enable and clock nets). Each vertical routing layer carries about
-two tracks per micrometre, and the global router keeps about half of them, so
-the crossing needs about 200 um of passage. The streets are therefore 100 um
-wide, and a 40 um routing corridor without rows lies between the core and the
-die edge on the west and east sides. The two tile rows stand 10 um apart,
-because macros that meet edge to edge short their Metal4 supply pins and break
-the well and Metal2 spacing rules across the seam. The core stands 2 um inside
-the south and north die edges, so that the rails and strap vias at its edge
-stay inside the die. The current outline, in die coordinates, is given below.
+11.1 Outline
+------------
 
-===================  ==========================  ==============  ===============================================
-Region               x (um)                      y (um)          Contents
-===================  ==========================  ==============  ===============================================
-Keep-out             0 to 200                    0 to 200        nothing: no cells, routing or pins
-Corridors            0 to 40, 2,297 to 2,337     0 to 1,538      routing only
-South band           210 to 1,794                2 to 121        ``st0``, ``st1``, pins facing north
-Statistics strip     200 to 2,297                121 to 200      accumulators, pass and divider
-Bottom tiles         A2, B2, C2                  200 to 863      stage 2, stage 3, stage 4
-Tile gap             40 to 2,297                 863 to 873      routing only
-Top tiles            A1, B1, C1                  873 to 1,536    stage 1, stage 5, output, tables, registers
-Streets              726 to 826, 1,511 to 1,611  200 to 1,536    stage-to-stage hops, clock trunk, broadcasts
-===================  ==========================  ==============  ===============================================
+The outline was fixed at RTL freeze from the routed standard-cell area of the
+base, 566,055 um2 (run r08), at 51% utilization. Utilization is standard-cell
+area over the core less the macro footprints and the keep-out. At 51% the
+free area is 1,109,912 um2, and with the macros' 1,834,562 um2 and the
+keep-out's 40,000 um2 the core is 2,984,474 um2. The die is held to at most
+3,000,000 um2 with a 2 um margin on every side and to 1.4 : 1 within 0.05.
 
-The cascade runs A1, A2, B2, C2, B1 and ends in C1, so the output leaves at the
-east edge beside C1. Vector pins sit on the west edge at the height of tile
-A1's channel, label pins on the east edge beside C1, and the bus, clock, reset
-and scan pins on the north edge. The keep-out holds the chip's process and
-temperature monitor.
+Two line buffers stand 685.49 um tall, so two tile rows and a 64 um spine
+set the height. The width then follows from the area, rounded down to the
+site grid.
 
-Utilization is standard-cell area over the core area less the macro
-footprints and the keep-out. The outline is fixed at RTL freeze from the
-measured cell area at 51% utilization, and every stage channel must stay at or
-below 65% in the final revision.
+===================================  ==========================
+Quantity                             Value
+===================================  ==========================
+Die                                  2,083.68 x 1,438.98 um
+Die area, aspect ratio               2,998,374 um2, 1.448 : 1
+Core (rows)                          2 um inside every die edge
+Free area by the plan's rule         1,105,648 um2
+Utilization at 566,055 um2           51.2%
+===================================  ==========================
 
-At RTL freeze the routed base holds 566,056 um2 of standard cells (run r08).
-At 51% that needs 1,109,914 um2 of free area, so with the macros'
-1,834,562 um2 and the keep-out's 40,000 um2 the core is 2,984,476 um2, or
-about 2,044 x 1,460 um at 1.4 : 1. Three columns of line buffers alone are
-2,056 um wide, so the 3 x 2 grid above cannot reach that outline with any
-street between them, and it stays at 36%. A re-cut grid of upright tiles
-(line buffers turned R90 and R270 around 173 um channels, 2,063 x 1,460 um)
-gives 50% with every stage channel between 45% and 50% at placement (run
-r07), but it does not yet pass global routing. The block is built on the
-outline above until a re-cut grid routes.
+11.2 Tiles and regions
+----------------------
 
-The power grid is Metal1 rails, Metal5 horizontal straps over every macro
-crossing its Metal4 supply pins, and TopMetal1 vertical straps, which are the
-block's supply pins. Nothing is drawn on TopMetal2, which belongs to the chip.
-Signals and clocks use Metal1 to Metal5. The static IR drop is at most 3% on
-each rail.
+The bottom row holds stages 2, 3 and 4 east of the keep-out, and its three
+tiles share the row, so their channels are 179.35 um wide. The top row holds
+stage 1 in the north-west beside the vector pins, the table tile in the
+middle and stage 5 in the north-east beside the label pins. Its two stage
+channels are 165 um wide, so that the table tile (850.60 um) leaves a
+passage of 66.12 um beside the 784.48 um statistics macros. The cascade runs
+from stage 1 down the west side, east along the bottom row and up to stage 5
+and the output port. Neighbouring macros stand 10 um apart, since macros that
+meet edge to edge short their Metal4 supply pins.
+
+The table tile stacks ``lt0`` (MX) and ``lt1`` (R0) over the spine around a
+60.37 um table channel, and ``st0`` (MX) and ``st1`` (R0) under the north edge
+around a 140 um statistics channel. All four stand against the tile's west
+side, so the room east of the tables and the passage east of the statistics
+macros form one corridor from the spine to the north edge. The statistics
+unit and the divider are placed in the statistics channel, and the table
+scheduler in the table channel, where its broadcast leaves through the
+corridor to the spine. The regions, in die coordinates, are given below.
+
+=====================  ========================  ======================  =================================================
+Region                 x (um)                    y (um)                  Contents
+=====================  ========================  ======================  =================================================
+Keep-out               0 to 200                  0 to 200                nothing: no cells, routing or pins
+Input region           2 to 205                  200 to 687.49           input port, flow control
+Stage 2, 3, 4 tiles    205 to 823.9,             2 to 687.49             line buffers and channel of each stage
+                       833.9 to 1,452.8,
+                       1,462.8 to 2,081.7
+Spine                  2 to 2,081.7              687.49 to 751.49        stage hops, broadcast, clock trunk, output port
+Stage 1 tile           2 to 606.54               751.49 to 1,436.98      stage 1
+Table tile             616.54 to 1,467.14        751.49 to 1,436.98      tables, statistics, divider, register file
+Stage 5 tile           1,477.14 to 2,081.68      751.49 to 1,436.98      stage 5
+=====================  ========================  ======================  =================================================
+
+A stage's placement region is its channel and the half of the spine beside
+it. Each must stay at or below 65% in the final revision, which adds about
+7,600 um2 a stage. The floorplan check adds that share to the base's
+placement and fails a region above 65%.
+
+11.3 Pins
+---------
+
+A pin on an edge that a macro lines reaches the logic only over that macro,
+so each group sits where its edge meets logic. The vector pins lie on the
+west edge between the keep-out and stage 1's line buffer (y 205 to 746 um),
+beside the input port. The label pins lie on the east edge at the spine
+(y 692 to 746 um). On the north edge the bus pins lie over stage 1's
+channel, the clock and reset pins over the passage beside the statistics
+macros, where the clock trunk enters the middle of the die, and the scan pins
+over stage 5's channel.
+
+11.4 Routing budget at each cut
+-------------------------------
+
+Over a macro only Metal5 carries signals, so every net between two tiles of a
+row crosses the line buffers on Metal5 or goes round through the spine on
+Metal3 and Metal5. The statistics channel is closed by ``st0`` and ``st1``, and
+its nets leave through the passage on Metal2 and Metal4 or over the
+neighbouring line buffers on Metal5. The nets that cross each cut were
+counted on the placed netlist by ``scripts/report_cuts.tcl``, against the
+tracks left at the cut after macro obstructions, supply straps and the
+router's layer adjustments (Metal2 and Metal3 at 60%).
+
+The counts below are from the placement of run r09. Each cut keeps at
+least 30% of its tracks spare. The statistics channel keeps 38%, the least
+of all, since its 559 nets with a pin inside and one outside must share the
+passage with the clock entry.
+
+======================  =====  ==========================================  ======
+Cut                     Nets   Free tracks                                 Spare
+======================  =====  ==========================================  ======
+Bottom row, x 724 um    215    Metal3 91 (spine), Metal5 1,685             88%
+Bottom row, x 1,353 um  225    Metal3 91 (spine), Metal5 1,685             87%
+Top row, x 507 um       212    Metal3 91 (spine), Metal5 1,688             88%
+Spine                   804    Metal2 2,598, Metal4 4,331                  88%
+Statistics channel      559    passage 253, Metal5 west 333, east 312      38%
+======================  =====  ==========================================  ======
+
+11.5 Power grid
+---------------
+
+The grid is Metal1 rails, TopMetal1 vertical straps (2.2 um, a pair every
+80 um), which are the block's supply pins, and Metal5 straps over the
+macros. Nothing is drawn on TopMetal2, which belongs to the chip. The table
+and statistics macros lie in R0 or MX, so their upright Metal4 supply pins are
+crossed by Metal5 straps every 20 um. A turned line buffer's supply pins run
+horizontally, parallel to Metal5, and a TopMetal1 strap that dropped vias onto
+every pin would put a Metal5 pad on each and close Metal5, the only signal
+layer across the macro. Metal5 straps therefore lie along every fourth pin of
+each supply (nine of each), joined to it by via arrays over its length, and
+only these straps meet TopMetal1. The static drop of the grid of the first
+passes, which reached every pin, was 0.14% of the supply (run r08), against
+3%, so a quarter of the pins leaves ample margin. Signals and clocks use
+Metal1 to Metal5.

@@ -53,6 +53,12 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -repair_clock_nets
 
+# The tree's root stands at the centre of its sinks, far from the clock pins
+# in the middle of the north edge, and the port net to it ran 1.4 mm without
+# a buffer (0.66 ns of slew at the slow corner, r09 review).
+set clock_wire_limit 250
+repair_clock_nets -max_wire_length $clock_wire_limit
+
 # --------------------------------------------------------------------------
 # SRAM clock pins on register leaves
 # --------------------------------------------------------------------------
@@ -64,7 +70,12 @@ proc driver_of {net} {
     return NULL
 }
 
-proc is_tree_buffer {inst} { return [string match sg13g2_buf_* [[$inst getMaster] getName]] }
+# The delay cells that balance axi_clk sit at its root and count as tree
+# buffers, so that its leaves still trace back to the port.
+proc is_tree_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
 
 # Net that a leaf's tree grows from: the clock port's net or a gate output.
 proc tree_origin {net} {

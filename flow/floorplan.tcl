@@ -76,45 +76,66 @@ proc snap {value {step ""}} {
 # Outline
 # --------------------------------------------------------------------------
 
-# The streets are the only vertical passages through the line-buffer walls
-# where the two tile rows meet, and about 390 nets cross there (r02), so
-# they are sized for that crossing rather than for the clock trunk alone.
-set street_width   100.0
-set channel_height 223.5
-set stats_offset    10.0
-set stats_gap       15.0
-set halo             5.0
+# Line buffers stand turned by 90 degrees, so their pin edge is a long side
+# and a stage tile is a channel between two upright macros.
+lassign [master_size [lindex $line_buffers 0]] lb_long lb_short
 
-set tile_height [expr {2 * $lb_height + $channel_height}]
-# The two tile rows stand apart, because macros that meet edge to edge
-# short their Metal4 supply pins and break the well and Metal2 spacing rules
-# across the seam (r04).
-set tile_gap 10.0
-# A routing corridor between the die edge and the core on the west and east
-# sides gives the nets that cross the line-buffer walls in columns A and C a
-# way round them (r03 overflowed there), and holds no rows.
-set corridor_width  40.0
+# The die is fixed at RTL freeze: at most 3,000,000 um2 and 1.4 : 1 within
+# 0.05. Two tile rows and the spine between them set the height, and the
+# width then follows from the area. The global router sees the spine as the
+# only horizontal passage between stage channels, and at 64 um it ran one
+# track short at two walls (r11).
+set edge_margin    2.0
+set spine_height  70.0
+set die_area_max  3.0e6
+set die_height [snap [expr {2 * $edge_margin + 2 * $lb_long + $spine_height}]]
+set die_width  [expr {floor($die_area_max / $die_height / $site_width) * $site_width}]
+set die_width  [snap [expr {$die_width - 2 * $site_width}] $site_width]
 
-set column_x [list [snap $corridor_width $site_width]]
-lappend column_x [snap [expr {[lindex $column_x 0] + $lb_width + $street_width}]]
-lappend column_x [snap [expr {[lindex $column_x 1] + $lb_width + $street_width}]]
-set core_right  [snap [expr {[lindex $column_x 2] + $lb_width}] $site_width]
-set die_width  [snap [expr {$core_right + $corridor_width}] $site_width]
-# The core stands back from the south and north die edges, so that the rails
-# and strap vias at its edge stay inside the die (r05 had supply metal 0.63 um
-# below it).
-set edge_margin 2.0
-set core_bottom $edge_margin
-set core_top    [snap [expr {$keepout_size + 2 * $tile_height + $tile_gap}]]
-set die_height  [snap [expr {$core_top + $edge_margin}]]
-set row_y       [list $keepout_size [expr {$keepout_size + $tile_height + $tile_gap}]]
+set core_x0 $edge_margin
+set core_y0 $edge_margin
+set core_x1 [expr {$die_width - $edge_margin}]
+set core_y1 [expr {$die_height - $edge_margin}]
 
-puts [format "Die %.2f x %.2f um, tiles %.2f um high, channels %.2f um" \
-    $die_width $die_height $tile_height $channel_height]
+# Neighbouring macros stand at least 10 um apart, since macros that meet edge
+# to edge short their Metal4 supply pins (r04). The extra half micrometre
+# leaves room for moving a line buffer onto the track grid.
+set tile_gap     10.5
+set keepout_gap   5.0
+set halo          5.0
+
+# The top row holds stage 1, the table tile and stage 5. Its stage channels
+# are narrower than the bottom row's, so that the table tile leaves a
+# passage beside the statistics macros, which span it otherwise.
+set top_channel 165.0
+set top_tile    [expr {2 * $lb_short + $top_channel}]
+# The table tile's macros stand back from stage 1's line buffer by a wider
+# gap, which carries the wires that reach the west ends of its channels
+# (r11 overflowed the 10.5 um gap by one track).
+set table_west_gap 15.0
+set table_width [expr {$core_x1 - $core_x0 - 2 * $top_tile - $tile_gap - $table_west_gap}]
+
+# The bottom row holds stages 2 to 4 east of the keep-out, and its channels
+# take the whole row.
+set bottom_x0      [expr {$keepout_size + $keepout_gap}]
+set bottom_tile    [expr {($core_x1 - $bottom_x0 - 2 * $tile_gap) / 3.0}]
+set bottom_channel [expr {$bottom_tile - 2 * $lb_short}]
+
+set bottom_y $core_y0
+set top_y    [expr {$core_y0 + $lb_long + $spine_height}]
+
+puts [format "Die %.2f x %.2f um (%.4f : 1, %.0f um2)" $die_width $die_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
+puts [format "Channels %.2f um (top) and %.2f um (bottom), table tile %.2f um, passage %.2f um" \
+    $top_channel $bottom_channel $table_width [expr {$table_width - $st_width}]]
+
+set macro_area [expr {10 * $lb_long * $lb_short + 2 * $lt_width * $lt_height + 2 * $st_width * $st_height}]
+set free_area  [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area - $keepout_size * $keepout_size}]
+puts [format "Free area %.0f um2" $free_area]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list [lindex $column_x 0] $core_bottom $core_right $core_top] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
     -site CoreSite
 
 # The platform's tracks miss the cell grid, so Metal1 to Metal5 get tracks
@@ -142,41 +163,83 @@ foreach layer [$tech getLayers] {
 # Macro placement
 # --------------------------------------------------------------------------
 
+# A turned line buffer's pins lie on its long side, each 0.26 um deep, so
+# the macro is moved by less than a track until a Metal2 track runs through
+# them (r09 left stage 2's lb1 with every pin off the grid).
+proc pin_depth_centre {inst orientation} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+            }
+        }
+    }
+    error "[$inst getName] has no signal pin"
+}
+
+proc on_track {inst x orientation} {
+    set depth [pin_depth_centre $inst $orientation]
+    set width [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
+    set pin_x [expr {$orientation eq "R90" ? $x + $width - $depth : $x + $depth}]
+    set track [expr {round($pin_x / $::site_width) * $::site_width}]
+    return [expr {$x + $track - $pin_x}]
+}
+
 proc fix_macro {inst x y orientation} {
+    if {$orientation in {R90 R270}} { set x [on_track $inst $x $orientation] }
     set x [snap $x]
     set y [snap $y]
     $inst setOrient $orientation
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus LOCKED
-    puts [format "  %-44s %-3s %9.3f %9.3f" [$inst getName] $orientation $x $y]
+    puts [format "  %-44s %-4s %9.3f %9.3f" [$inst getName] $orientation $x $y]
 }
 
-# Tile of each stage index, as column and row. The cascade runs A1, A2, B2,
-# C2 and B1.
-set stage_tiles {0 {0 1} 1 {0 0} 2 {1 0} 3 {2 0} 4 {1 1}}
+# Tile origin of each stage index. The cascade runs from stage 1 in the
+# north-west, beside the vector pins, down the bottom row from west to east
+# and up to stage 5 in the north-east, beside the label pins.
+set table_x [expr {$core_x0 + $top_tile + $table_west_gap}]
+set stage_origin [list \
+    0 [list $core_x0 $top_y] \
+    1 [list $bottom_x0 $bottom_y] \
+    2 [list [expr {$bottom_x0 + $bottom_tile + $tile_gap}] $bottom_y] \
+    3 [list [expr {$bottom_x0 + 2 * ($bottom_tile + $tile_gap)}] $bottom_y] \
+    4 [list [expr {$table_x + $table_width + $tile_gap}] $top_y]]
 
+# In each tile lb1 stands west with its pins to the east (R90) and lb2 east
+# with its pins to the west (R270), both facing the channel.
 puts "Macro placement"
 foreach inst $line_buffers {
-    lassign [dict get $stage_tiles [stage_of $inst]] column row
-    set x [lindex $column_x $column]
-    set y [lindex $row_y $row]
+    set stage [stage_of $inst]
+    lassign [dict get $stage_origin $stage] x y
+    set tile [expr {$y == $top_y ? $top_tile : $bottom_tile}]
     if {[string match *u_lb1* [$inst getName]]} {
-        fix_macro $inst $x $y MX
+        fix_macro $inst $x $y R90
     } else {
-        fix_macro $inst $x [expr {$y + $lb_height + $channel_height}] R0
+        fix_macro $inst [expr {$x + $tile - $lb_short}] $y R270
     }
 }
 
-# Tables in tile C1, at its west side, facing a channel of their own.
-set table_x [lindex $column_x 2]
-set table_y [lindex $row_y 1]
-fix_macro [only_one [find_macros * {u_lt0\M}] lt0] $table_x $table_y MX
-fix_macro [only_one [find_macros * {u_lt1\M}] lt1] $table_x [expr {$table_y + $lt_height + $channel_height}] R0
+# The table tile stacks the table pair over the spine and the statistics
+# pair under the north edge, each pair facing a channel of its own. Both
+# pairs stand against the tile's west side, so the space east of the tables
+# and the passage east of the statistics macros form one corridor from the
+# spine to the north edge, which carries the statistics unit's connections
+# and the clock entry.
+set table_gap   10.0
+set stats_y1    [expr {$core_y1 - $st_height}]
+set table_room  [expr {$lb_long - 4 * $lt_height - $table_gap}]
+set stats_channel 140.0
+set table_channel [expr {$table_room - $stats_channel}]
+set stats_y0    [expr {$stats_y1 - $stats_channel - $st_height}]
+set table_y1    [expr {$top_y + $lt_height + $table_channel}]
+puts [format "Table tile: table channel %.2f um, statistics channel %.2f um" $table_channel $stats_channel]
 
-# Statistics macros along the south edge, pins facing the strip above them.
-set stats_x [expr {$keepout_size + $stats_offset}]
-fix_macro [only_one [find_macros * {u_st0\M}] st0] $stats_x $core_bottom MX
-fix_macro [only_one [find_macros * {u_st1\M}] st1] [expr {$stats_x + $st_width + $stats_gap}] $core_bottom MX
+fix_macro [only_one [find_macros * {u_lt0\M}] lt0] $table_x $top_y    MX
+fix_macro [only_one [find_macros * {u_lt1\M}] lt1] $table_x $table_y1 R0
+fix_macro [only_one [find_macros * {u_st0\M}] st0] $table_x $stats_y0 MX
+fix_macro [only_one [find_macros * {u_st1\M}] st1] $table_x $stats_y1 R0
 
 # --------------------------------------------------------------------------
 # Rows
@@ -184,14 +247,15 @@ fix_macro [only_one [find_macros * {u_st1\M}] st1] [expr {$stats_x + $st_width +
 
 # Rows that reach into the keep-out start east of it instead, with room for
 # the NWell that a cell draws beyond its own edge (r04 had fill cells' NWell
-# 0.24 um inside).
-set well_margin  2.0
-set site_step    [um $site_width]
-set keepout_top  [um $keepout_size]
-set keepout_east [expr {int(ceil([um [expr {$keepout_size + $well_margin}]] / double($site_step))) * $site_step}]
+# 0.24 um inside). The first row over the keep-out would otherwise get a
+# rail too close to it for pdngen to keep.
+set well_margin   2.0
+set site_step     [um $site_width]
+set keepout_north [um [expr {$keepout_size + $well_margin}]]
+set keepout_east  [expr {int(ceil([um [expr {$keepout_size + $well_margin}]] / double($site_step))) * $site_step}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $keepout_top || [$box xMin] >= $keepout_east} continue
+    if {[$box yMin] >= $keepout_north || [$box xMin] >= $keepout_east} continue
     set name   [$row getName]
     set site   [$row getSite]
     set orient [$row getOrient]
@@ -200,8 +264,8 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $keepout_east [$box yMin] $orient HORIZONTAL $sites $site_step
 }
 
-# Rows narrower than this, beside the keep-out and between the statistics
-# macros, would get no strap and hold little.
+# Rows narrower than this, between the keep-out and the first line buffer,
+# would get no strap and hold little.
 set row_min_width 20.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $row_min_width
 
@@ -217,21 +281,26 @@ proc port_names {patterns} {
 
 proc span {low high} { return [format "%.2f-%.2f" $low $high] }
 
-set channel_low  [expr {[lindex $row_y 1] + $lb_height}]
-set table_low    [expr {$table_y + $lt_height}]
-set street_ab    [expr {[lindex $column_x 0] + $lb_width}]
-set street_bc    [expr {[lindex $column_x 1] + $lb_width}]
+# Each pin group sits where its edge meets logic: the vector pins between
+# the keep-out and stage 1's line buffer, the label pins at the east end of
+# the spine, the bus pins over stage 1's channel, the clock and reset pins
+# over the passage beside the statistics macros and the scan pins over
+# stage 5's channel.
 set pin_margin   5.0
+set spine_low    [expr {$bottom_y + $lb_long}]
+set stage1_x     [expr {$core_x0 + $lb_short}]
+set stage5_x     [expr {[lindex [dict get $stage_origin 4] 0] + $lb_short}]
+set passage_x    [expr {$table_x + $st_width}]
 
-set_io_pin_constraint -region left:[span $channel_low [expr {$channel_low + $channel_height}]] \
+set_io_pin_constraint -region left:[span [expr {$keepout_size + $pin_margin}] [expr {$top_y - $pin_margin}]] \
     -pin_names [port_names {vec_valid vec_data[*] vec_ready}]
-set_io_pin_constraint -region right:[span $table_low [expr {$table_low + $channel_height}]] \
+set_io_pin_constraint -region right:[span [expr {$spine_low + $pin_margin}] [expr {$top_y - $pin_margin}]] \
     -pin_names [port_names {lbl_valid lbl_data[*] lbl_ready}]
-set_io_pin_constraint -region top:[span [expr {$table_x + $pin_margin}] [expr {$die_width - $pin_margin}]] \
+set_io_pin_constraint -region top:[span [expr {$stage1_x + $pin_margin}] [expr {$stage1_x + $top_channel - $pin_margin}]] \
     -pin_names [port_names {s_axi_*}]
-set_io_pin_constraint -region top:[span [expr {$street_bc + $pin_margin}] [expr {$street_bc + $street_width - $pin_margin}]] \
+set_io_pin_constraint -region top:[span [expr {$passage_x + $pin_margin}] [expr {$passage_x + $table_width - $st_width - $pin_margin}]] \
     -pin_names [port_names {clk axi_clk rst_n axi_rst_n}]
-set_io_pin_constraint -region top:[span [expr {$street_ab + $pin_margin}] [expr {$street_ab + $street_width - $pin_margin}]] \
+set_io_pin_constraint -region top:[span [expr {$stage5_x + $pin_margin}] [expr {$stage5_x + $top_channel - $pin_margin}]] \
     -pin_names [port_names {scan_en test_mode scan_in[*] scan_out[*]}]
 
 place_pins -hor_layers Metal3 -ver_layers Metal2 \

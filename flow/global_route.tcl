@@ -18,12 +18,13 @@ file mkdir $report_dir
 # --------------------------------------------------------------------------
 
 # Metal2 and Metal3 carry most pin access and get the larger reserve. Metal4
-# keeps all its tracks, because between the two rows of tiles the SRAMs cover
-# Metal1 to Metal4 whole and the two streets carry every vertical wire. The
-# placer reads these values too, so they are set here only.
+# and Metal5 keep all their tracks. The spine between the tile rows is the
+# only horizontal passage that the global router sees between the stage
+# channels (below), and at 40% held back on Metal3 it overflowed by one track
+# at two walls (r11), so Metal3 keeps 75% and Metal2 70%.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.40
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 
@@ -43,14 +44,68 @@ global_route -congestion_report_file $congestion_report -congestion_iterations $
 estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
 
-set overflow_markers 0
-if {[file exists $congestion_report]} {
-    set overflow_markers [regexp -all {violation type} [read [open $congestion_report]]]
+# The global router derates Metal5 over a turned line buffer, although the
+# macro has nothing on Metal5: it halves Metal5 wherever the macro's Metal4
+# obstruction lies, since the via from Metal5 up to TopMetal1 is wide, and
+# above the band of Metal4 obstruction that runs the length of the macro
+# between its two rows of supply pins it leaves Metal5 no capacity at all.
+# Copies of the abstract without the full-height obstructions doubled the
+# Metal5 resources, and without the band removed every zero column (r09).
+# The detailed router reads the shapes and routes Metal5 across. Horizontal
+# overflow over a turned line buffer is therefore counted apart; any other
+# overflow stops the stage.
+proc line_buffer_columns {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set margin [expr {round(7.2 * $dbu)}]
+    set columns {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match RM_IHPSG13_2P_* [$master getName]]} continue
+        if {[$inst getOrient] ni {R90 R270}} continue
+        set box [$inst getBBox]
+        lappend columns [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
+    }
+    return $columns
 }
-if {$overflow_markers} {
+
+proc overflow_outside_columns {report} {
+    if {![file exists $report]} { return [list 0 0] }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set columns [line_buffer_columns]
+    set inside 0
+    set outside 0
+    set blocks [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end]
+    foreach block $blocks {
+        if {![regexp {^\s*(\w+)} $block -> direction] ||
+            ![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $block -> x0 y0 x1 y1]} {
+            error "$report: unreadable marker: [string range $block 0 80]"
+        }
+        set x [expr {($x0 + $x1) / 2.0 * $dbu}]
+        set y [expr {($y0 + $y1) / 2.0 * $dbu}]
+        set in_column 0
+        if {$direction ne "Horizontal"} { set columns_here {} } else { set columns_here $columns }
+        foreach column $columns_here {
+            lassign $column cx0 cy0 cx1 cy1
+            if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} { set in_column 1; break }
+        }
+        if {$in_column} { incr inside } else { incr outside }
+    }
+    set markers [regexp -all {violation type} $text]
+    if {$inside + $outside != $markers} {
+        error "$report: $markers markers, [expr {$inside + $outside}] read"
+    }
+    return [list $inside $outside]
+}
+
+lassign [overflow_outside_columns $congestion_report] column_markers other_markers
+puts "Overflow markers: $column_markers over turned line buffers, $other_markers elsewhere"
+if {$other_markers} {
     report_cell_kinds
     write_stage global_route
-    error "global route overflows in $overflow_markers places, see $congestion_report"
+    error "global route overflows in $other_markers places outside the turned line buffers, see $congestion_report"
 }
 
 # --------------------------------------------------------------------------
@@ -65,7 +120,7 @@ set cap_margin   30
 set setup_margin 0.05
 set hold_margin  0.05
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
@@ -76,7 +131,14 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
 # once more behind them.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+file delete -force $report_dir/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
+lassign [overflow_outside_columns $report_dir/congestion_repair.rpt] column_markers other_markers
+puts "Overflow markers after repair: $column_markers over turned line buffers, $other_markers elsewhere"
+if {$other_markers} {
+    write_stage global_route
+    error "global route overflows in $other_markers places after repair, see $report_dir/congestion_repair.rpt"
+}
 
 estimate_parasitics -global_routing
 report_stage_timing "global route"

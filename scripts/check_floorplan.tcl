@@ -103,29 +103,80 @@ proc stage_of {inst} {
 set stages {}
 foreach inst $line_buffers { dict lappend stages [stage_of $inst] $inst }
 
-set misturned {}
-proc expect_orient {inst orient} {
-    if {[$inst getOrient] ne $orient} {
-        lappend ::misturned "[$inst getName] is [$inst getOrient], not $orient"
+# The side of a macro that its signal pins lie on, whatever its orientation
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
     }
+    if {!$count} { return none }
+    set distances [list \
+        west  [expr {$sum_x / $count - [$box xMin]}] \
+        east  [expr {[$box xMax] - $sum_x / $count}] \
+        south [expr {$sum_y / $count - [$box yMin]}] \
+        north [expr {[$box yMax] - $sum_y / $count}]]
+    set edge none
+    foreach {side distance} $distances {
+        if {$edge eq "none" || $distance < $nearest} {
+            set edge    $side
+            set nearest $distance
+        }
+    }
+    return $edge
 }
-proc expect_pair {pair what} {
+
+# Side of box a on which box b lies, if they face each other across a gap
+proc side_towards {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set beside  [expr {$ay0 < $by1 && $by0 < $ay1}]
+    set stacked [expr {$ax0 < $bx1 && $bx0 < $ax1}]
+    if {$beside && $bx0 >= $ax1} { return east }
+    if {$beside && $bx1 <= $ax0} { return west }
+    if {$stacked && $by0 >= $ay1} { return north }
+    if {$stacked && $by1 <= $ay0} { return south }
+    return none
+}
+
+set misturned {}
+proc expect_facing {pair what} {
     if {[llength $pair] != 2} {
         lappend ::misturned "$what has [llength $pair] macros"
         return
     }
-    lassign [lsort -command {apply {{a b} {
-        expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
-    }}} $pair] lower upper
-    expect_orient $lower MX
-    expect_orient $upper R0
-    if {[[$lower getBBox] xMin] != [[$upper getBBox] xMin]} {
-        lappend ::misturned "$what macros are not stacked in one column"
+    lassign $pair first second
+    set towards [side_towards [box_of [$first getBBox]] [box_of [$second getBBox]]]
+    set away    [side_towards [box_of [$second getBBox]] [box_of [$first getBBox]]]
+    if {$towards eq "none"} {
+        lappend ::misturned "$what macros are not side by side or stacked"
+        return
+    }
+    foreach inst [list $first $second] side [list $towards $away] {
+        set edge [pin_edge $inst]
+        if {$edge ne $side} {
+            lappend ::misturned "[$inst getName] ([$inst getOrient]) has its pins $edge, not $side"
+        }
+    }
+    set box_a [box_of [$first getBBox]]
+    set box_b [box_of [$second getBBox]]
+    set axis  [expr {$towards in {east west} ? {1 3} : {0 2}}]
+    foreach index $axis {
+        if {[lindex $box_a $index] != [lindex $box_b $index]} {
+            lappend ::misturned "$what macros are not aligned"
+            break
+        }
     }
 }
-dict for {stage pair} $stages { expect_pair $pair "stage $stage" }
-expect_pair $tables "table tile"
-foreach inst $statistics { expect_orient $inst MX }
+dict for {stage pair} $stages { expect_facing $pair "stage $stage" }
+expect_facing $tables "table pair"
+expect_facing $statistics "statistics pair"
 result "macro orientation" [llength $misturned] 0 [verdict [expr {![llength $misturned]}]]
 foreach problem $misturned { puts "  $problem" }
 
@@ -331,54 +382,108 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [is_filler $inst]} continue
     set cell_total [expr {$cell_total + [cell_area $inst]}]
 }
-# The plan's rule counts the core, so the routing corridors between the die
-# edge and the core stay out, and so does the part of the keep-out outside it.
-set core        [$block getCoreArea]
-set core_area   [um2 [expr {double([$core dx]) * [$core dy]}]]
-set keepout_x0  [expr {max([um [$core xMin]], 0.0)}]
-set keepout_in  [expr {max($keepout_size - $keepout_x0, 0.0) * $keepout_size}]
-set free_area   [expr {$core_area - $macro_area - $keepout_in}]
-set utilization [expr {100.0 * $cell_total / $free_area}]
-result "utilization" [format "%.1f%%" $utilization] "51% at freeze" report
+# The plan's rule counts the core less the macros and the part of the
+# keep-out inside it.
+set core       [$block getCoreArea]
+set core_x0    [um [$core xMin]]
+set core_y0    [um [$core yMin]]
+set core_x1    [um [$core xMax]]
+set core_y1    [um [$core yMax]]
+set core_area  [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set keepout_in [expr {max($keepout_size - $core_x0, 0.0) * max($keepout_size - $core_y0, 0.0)}]
+set free_area  [expr {$core_area - $macro_area - $keepout_in}]
+result "utilization" [format "%.1f%%" [expr {100.0 * $cell_total / $free_area}]] "" report
 
-# Regions, in um, from the placed macros
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# RTL freeze fixed the outline at 51% of the routed base's standard-cell
+# area. The outline is cut on the site grid, so it holds that figure to
+# half a point.
+set frozen_cell_area 566055.0
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
+set aspect      [expr {$die_width / $die_height}]
+set frozen_util [expr {100.0 * $frozen_cell_area / $free_area}]
+result "die aspect ratio" [format "%.3f : 1" $aspect] "1.40 +- 0.05" \
+    [verdict [expr {abs($aspect - 1.4) <= 0.05}]]
+result "outline utilization at freeze" [format "%.2f%%" $frozen_util] "51% +- 0.5" \
+    [verdict [expr {abs($frozen_util - 51.0) <= 0.5}]]
+
+# --------------------------------------------------------------------------
+# Regions
+# --------------------------------------------------------------------------
+
 proc bbox_um {inst} {
     set box [$inst getBBox]
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-set die_width  [um [$core xMax]]
-set die_height [um [$core yMax]]
-set regions {}
-set tile_names {0 A1 1 A2 2 B2 3 C2 4 B1}
+# Stage channels lie between the two line buffers of a tile. A stage's
+# placement region is its channel and the half of the spine beside it.
+set tiles {}
+set channels {}
 dict for {stage pair} $stages {
     if {[llength $pair] != 2} continue
-    lassign [lsort -real -index 1 [lmap inst $pair { bbox_um $inst }]] lower upper
-    dict set regions "channel [dict get $tile_names $stage] (stage [expr {$stage + 1}])" \
-        [list [lindex $lower 0] [lindex $lower 3] [lindex $lower 2] [lindex $upper 1]]
+    lassign [lsort -real -index 0 [lmap inst $pair { bbox_um $inst }]] west east
+    dict set tiles $stage [list [lindex $west 0] [lindex $west 1] [lindex $east 2] [lindex $west 3]]
+    dict set channels $stage [list [lindex $west 2] [lindex $west 1] [lindex $east 0] [lindex $west 3]]
 }
-if {[llength $tables] == 2} {
-    lassign [lsort -real -index 1 [lmap inst $tables { bbox_um $inst }]] lower upper
-    set column_left [lindex $lower 0]
-    dict set regions "channel C1 (tables)" [list $column_left [lindex $lower 3] $die_width [lindex $upper 1]]
-    dict set regions "register band C1" [list $column_left [lindex $upper 3] $die_width $die_height]
-    dict set regions "C1 beside lt0" [list [lindex $lower 2] [lindex $lower 1] $die_width [lindex $lower 3]]
-    dict set regions "C1 beside lt1" [list [lindex $upper 2] [lindex $upper 1] $die_width [lindex $upper 3]]
+set tile_bottoms [lsort -unique -real [lmap {stage box} $tiles { lindex $box 1 }]]
+if {[llength $tile_bottoms] != 2} {
+    result "tile rows" [llength $tile_bottoms] 2 FAIL
+    print_results
+    exit 1
 }
-if {[llength $statistics] == 2} {
-    set stats_boxes [lsort -real -index 0 [lmap inst $statistics { bbox_um $inst }]]
-    set stats_top [lindex $stats_boxes 0 3]
-    dict set regions "statistics strip" [list $keepout_size $stats_top $die_width $keepout_size]
-    dict set regions "south-east corner" [list [lindex $stats_boxes end 2] 0 $die_width $stats_top]
+lassign $tile_bottoms bottom_y top_y
+set spine_y0 [tcl::mathfunc::max {*}[lmap {stage box} $tiles { expr {[lindex $box 1] == $bottom_y ? [lindex $box 3] : $bottom_y} }]]
+set spine_y1 $top_y
+set spine_mid [expr {($spine_y0 + $spine_y1) / 2.0}]
+
+set regions {}
+set stage_regions {}
+dict for {stage box} $channels {
+    lassign $box x0 y0 x1 y1
+    set name "stage [expr {$stage + 1}]"
+    if {$y0 == $top_y} {
+        dict set regions "$name channel" $box
+        dict set regions "$name spine" [list $x0 $spine_mid $x1 $spine_y1]
+    } else {
+        dict set regions "$name channel" $box
+        dict set regions "$name spine" [list $x0 $spine_y0 $x1 $spine_mid]
+    }
+    lappend stage_regions $name
 }
-set columns [lsort -unique -real [lmap inst $line_buffers { lindex [bbox_um $inst] 0 }]]
-if {[llength $line_buffers]} {
-    set lb_width [lindex [bbox_um [lindex $line_buffers 0]] 2]
-    set lb_width [expr {$lb_width - [lindex [bbox_um [lindex $line_buffers 0]] 0]}]
+
+# Table tile: a channel inside each macro pair, the room east of the pairs
+# and the gap between them
+if {[llength $tables] == 2 && [llength $statistics] == 2} {
+    lassign [lsort -real -index 1 [lmap inst $tables { bbox_um $inst }]] lt0 lt1
+    lassign [lsort -real -index 1 [lmap inst $statistics { bbox_um $inst }]] st0 st1
+    set tile_x0 [lindex $lt0 0]
+    set tile_x1 $core_x1
+    dict for {stage box} $tiles {
+        if {[lindex $box 1] == $top_y && [lindex $box 0] > $tile_x0} { set tile_x1 [expr {min($tile_x1, [lindex $box 0])}] }
+    }
+    dict set regions "table channel"      [list $tile_x0 [lindex $lt0 3] $tile_x1 [lindex $lt1 1]]
+    dict set regions "statistics channel" [list $tile_x0 [lindex $st0 3] $tile_x1 [lindex $st1 1]]
+    dict set regions "east of tables"     [list [lindex $lt0 2] [lindex $lt0 1] $tile_x1 [lindex $lt0 3]]
+    dict set regions "east of lt1"        [list [lindex $lt1 2] [lindex $lt1 1] $tile_x1 [lindex $lt1 3]]
+    dict set regions "table gap"          [list $tile_x0 [lindex $lt1 3] $tile_x1 [lindex $st0 1]]
+    dict set regions "passage"            [list [lindex $st0 2] [lindex $st0 1] $tile_x1 [lindex $st1 3]]
 }
-foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] name {"street A-B" "street B-C"} {
-    dict set regions $name [list [expr {$left + $lb_width}] $keepout_size $right $die_height]
+
+# The rest of the spine, the input region above the keep-out and the
+# gaps between tiles
+set spine_parts {}
+dict for {name box} $regions {
+    if {[string match "* spine" $name]} { lappend spine_parts $box }
 }
+dict set regions "spine, elsewhere" [list $core_x0 $spine_y0 $core_x1 $spine_y1]
+set first_bottom [tcl::mathfunc::min {*}[lmap {stage box} $tiles { expr {[lindex $box 1] == $bottom_y ? [lindex $box 0] : $core_x1} }]]
+dict set regions "input region" [list $core_x0 $keepout_size $first_bottom $spine_y0]
+dict set regions "gaps between tiles" [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 proc region_of {x y} {
     dict for {name box} $::regions {
@@ -388,34 +493,62 @@ proc region_of {x y} {
     return ""
 }
 
+proc overlap_area {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {max(0.0, min($ax1, $bx1) - max($ax0, $bx0)) * max(0.0, min($ay1, $by1) - max($ay0, $by0))}]
+}
+
 set region_cells {}
-set stray_area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [is_filler $inst]} continue
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set box [bbox_um $inst]
     set name [region_of [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
-    if {$name eq ""} {
-        set stray_area [expr {$stray_area + [cell_area $inst]}]
-    } else {
-        dict set region_cells $name [expr {[dict exists $region_cells $name] ? [dict get $region_cells $name] + [cell_area $inst] : [cell_area $inst]}]
-    }
+    dict set region_cells $name [expr {[dict exists $region_cells $name] ? [dict get $region_cells $name] + [cell_area $inst] : [cell_area $inst]}]
 }
 
-set channel_limit 65.0
+# Free area of a region: its box less the macros and the keep-out in it and
+# less the regions listed before it, since region_of takes the first match.
+set macro_boxes [lmap inst $macros { bbox_um $inst }]
+lappend macro_boxes [list 0.0 0.0 $keepout_size $keepout_size]
+set claimed {}
+set region_area {}
 dict for {name box} $regions {
-    lassign $box x0 y0 x1 y1
-    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-    set used [expr {[dict exists $region_cells $name] ? [dict get $region_cells $name] : 0.0}]
-    set density [expr {$area > 0 ? 100.0 * $used / $area : 0.0}]
-    if {[string match "channel *" $name]} {
-        set note [expr {$density <= $channel_limit ? "report" : "report (over)"}]
-        result "density $name" [format "%.1f%%" $density] "65% at freeze" $note
-    } else {
-        result "density $name" [format "%.1f%%" $density] "" report
-    }
+    set area [overlap_area $box [list $core_x0 $core_y0 $core_x1 $core_y1]]
+    foreach other [concat $macro_boxes $claimed] { set area [expr {$area - [overlap_area $box $other]}] }
+    dict set region_area $name [expr {max($area, 0.0)}]
+    lappend claimed $box
 }
-result "cell area outside regions" [format "%.0f um2" $stray_area] "" report
+# The last region takes what the others leave of the free area.
+set others [tcl::mathop::+ 0.0 {*}[lrange [dict values $region_area] 0 end-1]]
+dict set region_area "gaps between tiles" [expr {max($free_area - $others, 0.0)}]
+
+proc region_density {name {added 0.0}} {
+    set used [expr {[dict exists $::region_cells $name] ? [dict get $::region_cells $name] : 0.0}]
+    set area [dict get $::region_area $name]
+    return [expr {$area > 0 ? 100.0 * ($used + $added) / $area : 0.0}]
+}
+
+# Each stage's placement region holds its share of the final revision too,
+# and must stay at or below the channel budget with it.
+set stage_limit  65.0
+set final_share  [expr {[info exists ::env(CHECK_FINAL_SHARE)] ? $::env(CHECK_FINAL_SHARE) : 7600.0}]
+foreach name $stage_regions {
+    set used 0.0
+    set area 0.0
+    foreach part [list "$name channel" "$name spine"] {
+        set used [expr {$used + ([dict exists $region_cells $part] ? [dict get $region_cells $part] : 0.0)}]
+        set area [expr {$area + [dict get $region_area $part]}]
+    }
+    set density [expr {100.0 * ($used + $final_share) / $area}]
+    result "$name region (+[format %.0f $final_share] um2)" [format "%.1f%% of %.0f um2" $density $area] \
+        "65% at most" [verdict [expr {$density <= $stage_limit}]]
+}
+dict for {name box} $regions {
+    if {[string match "stage *" $name]} continue
+    result "density $name" [format "%.1f%% of %.0f um2" [region_density $name] [dict get $region_area $name]] "" report
+}
 
 print_results
 exit [expr {$failures ? 1 : 0}]
