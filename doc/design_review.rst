@@ -149,3 +149,129 @@ runs are named as in ``design.json`` (``test=NAME``).
        field's first runs never meet on one word.
      - ``test=workload`` (a 48-row field right before a full one),
        ``test=geometry``, ``test=config``
+
+2 Re-cut floorplan and final revision
+=====================================
+
+The outline fixed at RTL freeze, the re-cut floorplan and the final
+revision were read again in the same way: the plan's own findings on its
+third revision (named here P10 to P12), one reading of the re-cut floorplan
+on its first placed grid (run r09), and one reading of the final revision's
+specification and RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P10
+     - Three upright tiles in the bottom row leave channels of at most about
+       173 um, and a stage with its share of the final revision could read
+       65 to 74% there.
+     - serious
+     - Channels sized from the placed stage area; each stage's placement
+       region (channel and half the spine) held to 65% with 7,600 um2 of the
+       final revision added, by the floorplan check.
+     - Floorplan check on every placement (CI) and on run r12's database
+   * - P11
+     - The output port in stage 5's channel would fill it, and a table tile
+       wider than the statistics macros leaves a narrow passage.
+     - serious
+     - The output port is left to the placer beside the label pins in the
+       east of the spine; passage east of the statistics macros counted in
+       the cut budget (specification, section 11.4).
+     - ``scripts/report_cuts.tcl``; global route of r12
+   * - P12
+     - The final revision's flow, run on the base's scan-swapped database,
+       would leave its new flip-flops off the chains, and ``[frozen]`` does
+       not judge the keep-out or the macros.
+     - serious
+     - The final revision takes die, rows, pins and macros from the base's
+       floorplan database and runs the base's scan and grid scripts; the
+       floorplan check compares keep-out, macros and grid with the base's.
+     - Scan shift simulation and compare check of the final revision
+   * - R16
+     - The global router gives Metal5 over a turned line buffer about a sixth
+       of its tracks and none in one column per macro, although the macro has
+       nothing on Metal5; r09 overflowed there in 283 of 313 units.
+     - serious
+     - Cause shown on copies of the abstract (the Metal4 obstruction under
+       the router's transition-layer rule). The global-route stage counts
+       horizontal overflow over turned line buffers apart and stops on any
+       other; detailed routing decides.
+     - Runs r09 to r11 (runs/r09_r11_recut.rst); detailed route of r12
+   * - R17
+     - The spine's horizontal capacity was not budgeted: at the walls of
+       stages 4 and 5 the router needs about 250 tracks of the 64 um spine's
+       243.
+     - serious
+     - Spine 70 um, 25% Metal3 reserve; the cut report adds the router's
+       view of each wall.
+     - Global route of r12
+   * - R18
+     - Stage 2's region reads 65.6% after the clock tree (59.8% placed),
+       and the check ran only on the placed database.
+     - serious
+     - The floorplan check also runs on the routed database of the sign-off
+       run; the final revision is measured on its own database.
+     - Floorplan check on r12's final database
+   * - R19
+     - VDD dropped 3.37% on r09's clock-tree database: in stage 3's channel
+       a TopMetal1 strap fell into a line buffer's halo and 78 um of rail was
+       fed from one end.
+     - serious
+     - TopMetal1 pairs every 40 um, so every channel holds at least three.
+     - Static IR drop of sign-off on r12
+   * - R20
+     - The two trees came out 260 ps apart after the port-register moves,
+       and the clock port net ran 1.36 mm without a buffer (0.66 ns slew).
+     - minor
+     - Clock root nets repaired to 250 um; trees reported at both corners
+       by ``make clock-report``.
+     - ``make clock-report`` on r12
+   * - R21
+     - The placer and the global router used different layer reserves,
+       against a comment that said they shared them.
+     - minor
+     - Comment corrected; the placer keeps its own 5%.
+     - --
+   * - R22
+     - Stage 2's lb1 had every pin off the Metal2 track grid (126
+       DRT-0418 warnings).
+     - minor
+     - Turned line buffers are moved by less than a track onto the grid.
+     - Detailed route of r12
+   * - R23
+     - The region table placed the register file in the table tile, while
+       it sits in stage 1's channel under the bus pins; the statistics
+       channel count included nets to its own macros.
+     - minor
+     - Specification, section 11, corrected.
+     - --
+   * - R24
+     - In revision 2 an unreliable block never enters the statistics, so a
+       region whose motion lies beyond ``DIST_MAX`` from both layers never
+       learns it and stays unreliable in every later field, after every core
+       reset too.
+     - serious
+     - The function is the customer's definition and is kept. Specification,
+       section 5.1, states the effect and the rule for software (4,095 until
+       the table has settled after a reset or a scene cut).
+     - Listed in the README as a weakness
+   * - R25
+     - Section 4.4 described a three-way select inside the loop, where the
+       RTL registers the unreliable flags ahead of it and keeps the loop of
+       revision 1.
+     - minor
+     - Sections 4.4 and 10 corrected.
+     - --
+   * - R26
+     - Section 5.1 spoke of a layer whose blocks were all unreliable, a set
+       that cannot occur, since an unreliable block has no layer.
+     - minor
+     - Sentence replaced by the rule for a layer with no counted block.
+     - --

@@ -51,8 +51,9 @@ report_stage_timing "global route, before repair"
 # between its two rows of supply pins it leaves Metal5 no capacity at all.
 # Copies of the abstract without the full-height obstructions doubled the
 # Metal5 resources, and without the band removed every zero column (r09).
-# The detailed router reads the shapes and routes Metal5 across. Horizontal
-# overflow over a turned line buffer is therefore counted apart; any other
+# The detailed router reads the shapes and routes Metal5 across. Overflow
+# over a turned line buffer is therefore counted apart, with the router's
+# vertical jogs inside the macro around the closed column (r12); any other
 # overflow stops the stage.
 proc line_buffer_columns {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -86,9 +87,13 @@ proc overflow_outside_columns {report} {
         set x [expr {($x0 + $x1) / 2.0 * $dbu}]
         set y [expr {($y0 + $y1) / 2.0 * $dbu}]
         set in_column 0
-        if {$direction ne "Horizontal"} { set columns_here {} } else { set columns_here $columns }
-        foreach column $columns_here {
+        # A vertical marker counts only inside the macro itself, where the
+        # router jogs on Metal4 around its own closed Metal5 column.
+        set margin [expr {$direction eq "Horizontal" ? 0 : round(7.2 * $dbu)}]
+        foreach column $columns {
             lassign $column cx0 cy0 cx1 cy1
+            set cx0 [expr {$cx0 + $margin}]
+            set cx1 [expr {$cx1 - $margin}]
             if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} { set in_column 1; break }
         }
         if {$in_column} { incr inside } else { incr outside }
