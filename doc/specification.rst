@@ -623,54 +623,58 @@ free area is 1,109,912 um2, and with the macros' 1,834,562 um2 and the
 keep-out's 40,000 um2 the core is 2,984,474 um2. The die is held to at most
 3,000,000 um2 with a 2 um margin on every side and to 1.4 : 1 within 0.05.
 
-Two line buffers stand 685.49 um tall, so two tile rows and a 64 um spine
+Two line buffers stand 685.49 um tall, so two tile rows and a 70 um spine
 set the height. The width then follows from the area, rounded down to the
 site grid.
 
 ===================================  ==========================
 Quantity                             Value
 ===================================  ==========================
-Die                                  2,083.68 x 1,438.98 um
-Die area, aspect ratio               2,998,374 um2, 1.448 : 1
-Core (rows)                          2 um inside every die edge
-Free area by the plan's rule         1,105,648 um2
-Utilization at 566,055 um2           51.2%
+Die                                  2,075.04 x 1,444.98 um
+Die area, aspect ratio               2,998,391 um2, 1.436 : 1
+Core                                 2 um inside every die edge
+Free area by the plan's rule         1,109,765 um2
+Utilization at 566,055 um2           51.0%
 ===================================  ==========================
 
 11.2 Tiles and regions
 ----------------------
 
 The bottom row holds stages 2, 3 and 4 east of the keep-out, and its three
-tiles share the row, so their channels are 179.35 um wide. The top row holds
+tiles share the row, so their channels are 176.14 um wide. The top row holds
 stage 1 in the north-west beside the vector pins, the table tile in the
 middle and stage 5 in the north-east beside the label pins. Its two stage
-channels are 165 um wide, so that the table tile (850.60 um) leaves a
-passage of 66.12 um beside the 784.48 um statistics macros. The cascade runs
+channels are 165 um wide, so that the table tile (836.46 um) leaves a
+passage of 51.98 um beside the 784.48 um statistics macros. The cascade runs
 from stage 1 down the west side, east along the bottom row and up to stage 5
-and the output port. Neighbouring macros stand 10 um apart, since macros that
-meet edge to edge short their Metal4 supply pins.
+and the output port. Neighbouring macros stand at least 10 um apart, since
+macros that meet edge to edge short their Metal4 supply pins, and each
+turned line buffer is moved by less than a track so that a Metal2 track runs
+through its pins.
 
 The table tile stacks ``lt0`` (MX) and ``lt1`` (R0) over the spine around a
 60.37 um table channel, and ``st0`` (MX) and ``st1`` (R0) under the north edge
-around a 140 um statistics channel. All four stand against the tile's west
-side, so the room east of the tables and the passage east of the statistics
-macros form one corridor from the spine to the north edge. The statistics
-unit and the divider are placed in the statistics channel, and the table
-scheduler in the table channel, where its broadcast leaves through the
-corridor to the spine. The regions, in die coordinates, are given below.
+around a 140 um statistics channel. The four stand 15 um east of stage 1's
+line buffer, a gap that reaches the west ends of both channels, so the room
+east of the tables and the passage east of the statistics macros form one
+corridor from the spine to the north edge. The statistics unit and the
+divider are placed in the statistics channel and the table scheduler in the
+table channel, whose broadcast leaves through the corridor to the spine. The
+register file is placed at the top of stage 1's channel, under the bus pins.
+The regions, in die coordinates, are given below.
 
 =====================  ========================  ======================  =================================================
 Region                 x (um)                    y (um)                  Contents
 =====================  ========================  ======================  =================================================
 Keep-out               0 to 200                  0 to 200                nothing: no cells, routing or pins
 Input region           2 to 205                  200 to 687.49           input port, flow control
-Stage 2, 3, 4 tiles    205 to 823.9,             2 to 687.49             line buffers and channel of each stage
-                       833.9 to 1,452.8,
-                       1,462.8 to 2,081.7
-Spine                  2 to 2,081.7              687.49 to 751.49        stage hops, broadcast, clock trunk, output port
-Stage 1 tile           2 to 606.54               751.49 to 1,436.98      stage 1
-Table tile             616.54 to 1,467.14        751.49 to 1,436.98      tables, statistics, divider, register file
-Stage 5 tile           1,477.14 to 2,081.68      751.49 to 1,436.98      stage 5
+Stage 2, 3, 4 tiles    205.2 to 820.6,           2 to 687.49             line buffers and channel of each stage
+                       831.1 to 1,447.0,
+                       1,457.5 to 2,072.9
+Spine                  2 to 2,073.0              687.49 to 757.49        stage hops, broadcast, clock trunk, output port
+Stage 1 tile           2.1 to 606.5              757.49 to 1,442.98      stage 1, register file
+Table tile             621.5 to 1,458.0          757.49 to 1,442.98      tables, statistics, divider
+Stage 5 tile           1,468.5 to 2,072.9        757.49 to 1,442.98      stage 5
 =====================  ========================  ======================  =================================================
 
 A stage's placement region is its channel and the half of the spine beside
@@ -683,9 +687,9 @@ placement and fails a region above 65%.
 
 A pin on an edge that a macro lines reaches the logic only over that macro,
 so each group sits where its edge meets logic. The vector pins lie on the
-west edge between the keep-out and stage 1's line buffer (y 205 to 746 um),
+west edge between the keep-out and stage 1's line buffer (y 205 to 752 um),
 beside the input port. The label pins lie on the east edge at the spine
-(y 692 to 746 um). On the north edge the bus pins lie over stage 1's
+(y 692 to 752 um). On the north edge the bus pins lie over stage 1's
 channel, the clock and reset pins over the passage beside the statistics
 macros, where the clock trunk enters the middle of the die, and the scan pins
 over stage 5's channel.
@@ -698,30 +702,39 @@ row crosses the line buffers on Metal5 or goes round through the spine on
 Metal3 and Metal5. The statistics channel is closed by ``st0`` and ``st1``, and
 its nets leave through the passage on Metal2 and Metal4 or over the
 neighbouring line buffers on Metal5. The nets that cross each cut were
-counted on the placed netlist by ``scripts/report_cuts.tcl``, against the
-tracks left at the cut after macro obstructions, supply straps and the
-router's layer adjustments (Metal2 and Metal3 at 60%).
-
-The counts below are from the placement of run r09. Each cut keeps at
-least 30% of its tracks spare. The statistics channel keeps 38%, the least
-of all, since its 559 nets with a pin inside and one outside must share the
-passage with the clock entry.
+counted on the placed netlist of run r12 by ``scripts/report_cuts.tcl``,
+against the tracks left at the cut after macro obstructions, supply straps
+and the router's reserves (30% on Metal2, 25% on Metal3). A row cut lies
+inside the line buffer west of a gap between tiles. The statistics channel
+counts every net with a pin inside and one outside, those to its own macros
+included, so its figure is pessimistic.
 
 ======================  =====  ==========================================  ======
 Cut                     Nets   Free tracks                                 Spare
 ======================  =====  ==========================================  ======
-Bottom row, x 724 um    215    Metal3 91 (spine), Metal5 1,685             88%
-Bottom row, x 1,353 um  225    Metal3 91 (spine), Metal5 1,685             87%
-Top row, x 507 um       212    Metal3 91 (spine), Metal5 1,688             88%
-Spine                   804    Metal2 2,598, Metal4 4,331                  88%
-Statistics channel      559    passage 253, Metal5 west 333, east 312      38%
+Bottom row, x 721 um    212    Metal3 125 (spine), Metal5 1,700            88%
+Bottom row, x 1,347 um  195    Metal3 125 (spine), Metal5 1,700            89%
+Top row, x 507 um       238    Metal3 125 (spine), Metal5 1,697            87%
+Top row, x 1,369 um     372    Metal3 924, Metal5 1,666                    86%
+Spine                   901    Metal2 3,019, Metal4 4,313                  88%
+Statistics channel      557    passage 221, Metal5 west 333, east 312      36%
 ======================  =====  ==========================================  ======
+
+Every cut keeps at least 30% of its tracks spare. The global router,
+however, gives Metal5 over a turned line buffer a sixth of its tracks and
+none in one column per macro (runs r09 to r11), so in its view the nets
+between tiles of a row must all pass the spine, whose 70 um hold 291 tracks
+against 441 to 698 nets at the walls. Its overflow therefore lies over the
+line buffers, where the detailed router, which reads the shapes themselves,
+finds Metal5 free. The global-route stage counts that overflow apart and
+stops on any other (``flow/global_route.tcl``).
 
 11.5 Power grid
 ---------------
 
 The grid is Metal1 rails, TopMetal1 vertical straps (2.2 um, a pair every
-80 um), which are the block's supply pins, and Metal5 straps over the
+40 um, so that every stage channel holds at least three pairs), which are the
+block's supply pins, and Metal5 straps over the
 macros. Nothing is drawn on TopMetal2, which belongs to the chip. The table
 and statistics macros lie in R0 or MX, so their upright Metal4 supply pins are
 crossed by Metal5 straps every 20 um. A turned line buffer's supply pins run
@@ -729,7 +742,7 @@ horizontally, parallel to Metal5, and a TopMetal1 strap that dropped vias onto
 every pin would put a Metal5 pad on each and close Metal5, the only signal
 layer across the macro. Metal5 straps therefore lie along every fourth pin of
 each supply (nine of each), joined to it by via arrays over its length, and
-only these straps meet TopMetal1. The static drop of the grid of the first
-passes, which reached every pin, was 0.14% of the supply (run r08), against
-3%, so a quarter of the pins leaves ample margin. Signals and clocks use
+only these straps meet TopMetal1. Every macro node stayed within 0.02% of the
+supply on the placed grid of run r09, so a quarter of the pins leaves ample
+margin; the drop of the whole block is measured by sign-off (run r12). Signals and clocks use
 Metal1 to Metal5.

@@ -104,6 +104,36 @@ stage does not give.
      - 0
      - 0
      - 566,055
+   * - r09
+     - working tree on ``fbb6748``
+     - global route
+     - 2,084 x 1,439 die
+     - -0.566 (before repair)
+     - -15.7
+     - -0.550 (before repair)
+     - 313 (283 over line buffers)
+     - --
+     - --
+   * - r10
+     - working tree on ``78d9144``
+     - global route
+     - 2,084 x 1,439 die
+     - --
+     - --
+     - --
+     - 1,540
+     - --
+     - --
+   * - r11
+     - working tree on ``78d9144``
+     - global route
+     - 2,084 x 1,439 die
+     - -0.503 (before repair)
+     - -5.0
+     - -1.626 (before repair)
+     - 12 places outside line buffers
+     - --
+     - --
 
 Records:
 
@@ -114,3 +144,4 @@ Records:
 * ``r06_clock_leaves.rst``: SRAM clock leaves and the ECO stage on a full run
 * ``r07_freeze_outline.rst``: re-cut grid at the freeze outline
 * ``r08_signoff.rst``: ``make signoff`` from a clean checkout
+* ``r09_r11_recut.rst``: re-cut grid at the freeze outline, three attempts
