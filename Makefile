@@ -224,14 +224,20 @@ SIGNOFF_BUILD := build/signoff/mlseg
 .PHONY: signoff
 
 # Every stage from synthesis to GDS, the sign-off command and the project's
-# own checks. Each part runs even when an earlier one fails, and the target
-# fails if any of them did.
+# own checks, for the base and then for the final revision, which starts
+# from the base's databases. Each part runs even when an earlier one fails,
+# and the target fails if any of them did.
+# FINAL=0 signs off the base alone, while the final revision's flow runs
+# beside it (make final-flow), since that needs only the base's floorplan.
+FINAL ?= 1
+
 signoff: flow
 	@status=0; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	signoff run signoff/mlseg.toml -j $(THREADS) --out $(SIGNOFF_BUILD) || status=1; \
+	if [ "$(FINAL)" = 1 ]; then $(MAKE) --no-print-directory final-signoff BASE_BUILD=$(BUILD) || status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one part failed"; fi; \
 	exit $$status
 
@@ -243,18 +249,21 @@ CI_BUILD := build/ci
 
 .PHONY: ci ci-function ci-model ci-early
 
-ci: ci-model ci-function ci-flow ci-early
+# The final revision runs its bench and its flow through global placement
+# after the base's.
+ci: ci-model ci-function ci-flow ci-early ci-final
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py --output $(CI_BUILD)/cases > /dev/null
+	python3 model/gen_cases.py --revision 2 --output $(CI_BUILD)/cases/final > /dev/null
 	diff -r -q tests/cases $(CI_BUILD)/cases
 
 ci-function:
-	signoff run signoff/mlseg.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/function
+	signoff run signoff/mlseg.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_BUILD)/function
 
 ci-early: ci-flow
-	signoff run signoff/mlseg.toml --early $(BUILD)/place.odb -j 8 --out $(CI_BUILD)/early
+	signoff run signoff/mlseg.toml --early $(BUILD)/place.odb -j $(THREADS) --out $(CI_BUILD)/early
 
 # --------------------------------------------------------------------------
 # Four-state reset check
@@ -331,3 +340,4 @@ layout-checks: $(BUILD)/final.gds $(BUILD)/final.def
 # --------------------------------------------------------------------------
 
 include flow/handoff.mk
+include flow/final.mk

@@ -36,6 +36,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas]
     puts "Antenna round $round: $violations violating nets"
     if {!$violations} break
+    grt::set_allow_congestion 1
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_route {*}$route_arguments
 }

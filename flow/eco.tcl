@@ -111,7 +111,10 @@ foreach net [$block getNets] {
 }
 puts "Nets over the fanout limit by their diodes alone: [llength $held_nets]"
 
-global_route -start_incremental
+# The global router sees Metal5 over the turned line buffers closed
+# (flow/global_route.tcl), so incremental routing must accept overflow there
+# or it stops (GRT-0232).
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
@@ -180,6 +183,19 @@ proc buffer_heavy_nets {} {
 
 buffer_heavy_nets
 
+# A resized cell keeps its lock, and a wider one then overlaps a neighbour
+# that the detailed placer may not move either (DPL-0033 on a 3-thread
+# run), so resized cells are freed to move like new ones.
+proc release_resized {before} {
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} { $inst setPlacementStatus PLACED }
+    }
+}
+
+release_resized $before
 detailed_placement
 check_placement -verbose
 foreach net $held_nets { $net setDoNotTouch 0 }
@@ -207,7 +223,7 @@ proc route_changes {before} {
     if {![dict size $touched]} { return 0 }
 
     global_connect
-    global_route -end_incremental -congestion_report_file $::report_dir/congestion_eco.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco.rpt
     set_routing
     set route_arguments [list -output_drc $::report_dir/eco_drc.rpt -verbose 1]
     detailed_route {*}$route_arguments
@@ -250,14 +266,15 @@ set load_rounds 2
 for {set round 1} {$round <= $load_rounds && $changed} {incr round} {
     extract_and_read
     set before [lock_cells]
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     if {![buffer_heavy_nets]} {
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
         }
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         break
     }
+    release_resized $before
     detailed_placement
     check_placement -verbose
     set changed [route_changes $before]

@@ -3,6 +3,8 @@
 # ==========================================================================
 
 # Usage: CHECK_DB=build/flow/place.odb openroad -exit scripts/check_floorplan.tcl
+# CHECK_BASE=build/flow/place.odb with the final revision's CHECK_DB adds
+# the comparison with the base.
 
 set flow_corners slow
 source flow/settings.tcl
@@ -548,6 +550,97 @@ foreach name $stage_regions {
 dict for {name box} $regions {
     if {[string match "stage *" $name]} continue
     result "density $name" [format "%.1f%% of %.0f um2" [region_density $name] [dict get $region_area $name]] "" report
+}
+
+# --------------------------------------------------------------------------
+# Comparison with the base
+# --------------------------------------------------------------------------
+
+# With CHECK_BASE set, the keep-out, the macros and the supply grid must
+# equal those of the base's database, shape for shape, since [frozen] in
+# sign-off compares only the outline and the pins.
+proc keepout_shapes {target} {
+    set shapes {}
+    foreach blockage [$target getBlockages] {
+        if {[$blockage isSoft]} continue
+        lappend shapes [list placement {*}[box_of [$blockage getBBox]]]
+    }
+    foreach obstruction [$target getObstructions] {
+        set box [$obstruction getBBox]
+        lappend shapes [list [[$box getTechLayer] getName] {*}[box_of $box]]
+    }
+    return [lsort $shapes]
+}
+
+proc macro_places {target} {
+    set places {}
+    foreach inst [$target getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lappend places [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getOrigin]]
+    }
+    return [lsort $places]
+}
+
+proc grid_shapes {target net_name} {
+    set net [$target findNet $net_name]
+    if {$net eq "NULL"} { return {} }
+    set shapes {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+            lappend shapes [list $layer {*}[box_of $shape]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+# Items of one sorted list that the other lacks, each marked with the side
+# that holds it
+proc list_difference {base_items final_items} {
+    set missing {}
+    set i 0
+    set j 0
+    while {$i < [llength $base_items] || $j < [llength $final_items]} {
+        set a [lindex $base_items $i]
+        set b [lindex $final_items $j]
+        if {$j >= [llength $final_items] || ($i < [llength $base_items] && [string compare $a $b] < 0)} {
+            lappend missing "base only: $a"
+            incr i
+        } elseif {$i >= [llength $base_items] || [string compare $a $b] > 0} {
+            lappend missing "final only: $b"
+            incr j
+        } else {
+            incr i
+            incr j
+        }
+    }
+    return $missing
+}
+
+proc compare_with_base {check base_items final_items} {
+    set differences [list_difference $base_items $final_items]
+    set ok [expr {[llength $base_items] && ![llength $differences]}]
+    set value [expr {[llength $differences] ? "[llength $differences] entries differ" :
+                     "[llength $final_items] equal"}]
+    result $check $value "as base" [verdict $ok]
+    foreach line [lrange $differences 0 9] { puts "  $line" }
+    if {[llength $differences] > 10} { puts "  ... [expr {[llength $differences] - 10}] more" }
+}
+
+if {[info exists ::env(CHECK_BASE)]} {
+    set base_db [odb::dbDatabase_create]
+    odb::read_db $base_db $::env(CHECK_BASE)
+    set base [[$base_db getChip] getBlock]
+    puts "Base database $::env(CHECK_BASE)"
+
+    if {[$base getDbUnitsPerMicron] != $dbu} {
+        result "base database units" $dbu [$base getDbUnitsPerMicron] FAIL
+    }
+    compare_with_base "base keep-out" [keepout_shapes $base] [keepout_shapes $block]
+    compare_with_base "base macros" [macro_places $base] [macro_places $block]
+    foreach net {VDD VSS} {
+        compare_with_base "base grid $net" [grid_shapes $base $net] [grid_shapes $block $net]
+    }
 }
 
 print_results
