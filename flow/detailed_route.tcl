@@ -29,14 +29,14 @@ detailed_route {*}$route_arguments
 # Antennas
 # --------------------------------------------------------------------------
 
-# Each round reroutes the nets that got a diode. Three rounds are enough for
-# the few long nets that the router detours.
-set antenna_rounds 3
+# Each round reroutes the nets that got a diode. The global-route stage
+# leaves every antenna to these rounds (about 250 nets in r12), so there are
+# five.
+set antenna_rounds 5
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas]
     puts "Antenna round $round: $violations violating nets"
     if {!$violations} break
-    grt::set_allow_congestion 1
     repair_antennas sg13g2_antennanp -iterations 1
     detailed_route {*}$route_arguments
 }

@@ -152,14 +152,10 @@ report_stage_timing "global route"
 # Antennas
 # --------------------------------------------------------------------------
 
-# Diodes and jumpers for the antenna rules of the technology LEF, with 30%
-# margin on the ratio so that detailed routing's detours stay inside them.
-# Each round of antenna repair reroutes its nets incrementally, and the
-# second round stopped on the router's closed Metal5 columns (GRT-0232, r12)
-# even with overflow allowed. One round is kept here; the detailed-route
-# stage repairs what is left on the real wires.
-grt::set_allow_congestion 1
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+# Antenna repair is left to the detailed-route stage. Here it reroutes its
+# nets incrementally, and that stopped on the router's closed Metal5 columns
+# over the turned line buffers (GRT-0232, r12) even with overflow allowed
+# and one round only. The report below keeps the count.
 check_placement -verbose
 check_antennas -report_file $report_dir/global_route_antennas.rpt
 
