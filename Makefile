@@ -92,7 +92,7 @@ route: detailed_route
 # The ECO stage passes the routed design on unchanged when it has nothing to
 # repair.
 eco: route
-	$(call stage,eco,$(BUILD)/detailed_route.odb flow/eco.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/detailed_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/eco.tcl)
 
 # --------------------------------------------------------------------------
 # Final database and GDS

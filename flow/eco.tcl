@@ -247,9 +247,17 @@ proc lock_cells {} {
     return $before
 }
 
+# Extraction in this session would drop the router's patches from the
+# database, and r12 then lost 29,000 minimum-area shapes, so a saved copy is
+# extracted in a session of its own.
 proc extract_and_read {} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::build_dir/eco.spef
+    set copy $::build_dir/eco_extract.odb
+    write_db $copy
+    exec env EXTRACT_DB=$copy EXTRACT_SPEF=$::build_dir/eco.spef FLOW_BUILD=$::build_dir \
+        FLOW_THREADS=[expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] \
+        openroad -threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] \
+        -no_splash -exit flow/extract.tcl > $::build_dir/logs/eco_extract.log 2>@1
+    file delete $copy
     foreach corner $::flow_corners { read_spef -corner $corner $::build_dir/eco.spef }
 }
 
