@@ -279,7 +279,10 @@ for {set round 1} {$round <= $load_rounds && $changed} {incr round} {
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
         }
-        global_route -end_incremental -allow_congestion
+        # Every call names its report: the router keeps the previous name by
+        # pointer, and a call without one wrote files named after freed
+        # memory into the working folder (r12).
+        global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco.rpt
         break
     }
     release_resized $before
