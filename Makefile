@@ -182,9 +182,13 @@ check-constraints: place
 	        2>&1 | tee $(LOGS)/check_constraints_$$mode.log | grep "^$$mode:" || exit 1; \
 	done
 
+# The base's stage regions carry the final revision's share of 7,600 um2 a
+# stage; the final revision's own database carries none.
+FINAL_SHARE ?= 7600
+
 check-floorplan: place
 	@mkdir -p $(LOGS)
-	CHECK_DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	CHECK_DB=$(BUILD)/place.odb CHECK_FINAL_SHARE=$(FINAL_SHARE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(LOGS)/check_floorplan.log | sed -n '/^Check /,$$p'
 
 # Shows that each rule of the check fails on a copy of the database with a
@@ -333,7 +337,7 @@ layout-checks: $(BUILD)/final.gds $(BUILD)/final.def
 	$(KLAYOUT) -b -r scripts/check_topmetal2.py -rd gds=$(BUILD)/final.gds
 	$(KLAYOUT) -b -r scripts/check_keepout.py -rd gds=$(BUILD)/final.gds
 	python3 scripts/check_route_layers.py $(BUILD)/final.def
-	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl | sed -n '/^Check /,$$p'
+	CHECK_DB=$(BUILD)/final.odb CHECK_FINAL_SHARE=$(FINAL_SHARE) $(OPENROAD) scripts/check_floorplan.tcl | sed -n '/^Check /,$$p'
 
 # --------------------------------------------------------------------------
 # Hand-off views

@@ -17,12 +17,11 @@ clocking, power and timing need from the block.
 2 Outline and keep-out
 ======================
 
-The current outline is a die of 2,337.12 x 1,538.08 um, with a 40 um routing
-corridor between the core and the die edge on the west and east sides. The
-outline is fixed at RTL freeze and stays the same for the final RTL drop. A square of
-200 x 200 um at the south-west corner holds no cells, routing or pins, and is
-left for the chip's process and temperature monitor beside the analog supply
-pads.
+The outline, fixed at RTL freeze, is a die of 2,075.04 x 1,444.98 um
+(2,998,391 um2), with the core 2 um inside every edge. Both revisions use this
+one outline, keep-out and pin placement. A square of 200 x 200 um at the
+south-west corner holds no cells, routing or pins, and is left for the
+chip's process and temperature monitor beside the analog supply pads.
 
 The table below gives the pin sides.
 
@@ -34,8 +33,11 @@ Pins                                                   Side
 ``s_axi_*``, ``clk``, ``axi_clk``, resets, scan, test  north
 =====================================================  =======
 
-The vector pins sit at the height of the north-west tile's channel, above the
-keep-out. Pin shapes are on Metal2 to Metal5.
+The vector pins sit on the west edge between the keep-out and the north-west
+tile (y 205 to 752 um), the label pins on the east edge at the spine (y 692 to
+752 um), the bus pins over the north-west tile's channel, the clocks and
+resets in the middle of the north edge (x 1,411 to 1,453 um) and the scan pins
+over the north-east tile's channel. Pin shapes are on Metal2 and Metal3.
 
 3 Clocks and resets
 ===================

@@ -744,5 +744,5 @@ layer across the macro. Metal5 straps therefore lie along every fourth pin of
 each supply (nine of each), joined to it by via arrays over its length, and
 only these straps meet TopMetal1. Every macro node stayed within 0.02% of the
 supply on the placed grid of run r09, so a quarter of the pins leaves ample
-margin; the drop of the whole block is measured by sign-off (run r12). Signals and clocks use
+margin; sign-off read 0.10% for the whole block (run r13). Signals and clocks use
 Metal1 to Metal5.

@@ -18,7 +18,7 @@ FINAL_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F
 # Stages of the final revision run in a make of their own on its build
 # folder. The base's floorplan target is marked old there, so that only
 # flow/floorplan_final.tcl writes the final revision's floorplan.
-FINAL_MAKE := $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) BASE_BUILD=$(BASE_BUILD)
+FINAL_MAKE := $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) BASE_BUILD=$(BASE_BUILD) FINAL_SHARE=0
 FINAL_RUN  := $(FINAL_MAKE) -o floorplan
 
 .PHONY: final-src final-synth final-floorplan final-flow final-stage-synth final-stage-floorplan \
@@ -108,7 +108,7 @@ FINAL_DEMO    := $(FINAL_BUILD)/demo
 
 final-check-floorplan:
 	@mkdir -p $(FINAL_BUILD)/logs
-	CHECK_DB=$(FINAL_BUILD)/$(COMPARE_STAGE).odb CHECK_BASE=$(BASE_BUILD)/$(COMPARE_STAGE).odb \
+	CHECK_DB=$(FINAL_BUILD)/$(COMPARE_STAGE).odb CHECK_BASE=$(BASE_BUILD)/$(COMPARE_STAGE).odb CHECK_FINAL_SHARE=0 \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(FINAL_BUILD)/logs/check_floorplan_compare.log | sed -n '/^Check /,$$p'
 

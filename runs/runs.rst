@@ -134,6 +134,26 @@ stage does not give.
      - 12 places outside line buffers
      - --
      - --
+   * - r12
+     - ``fe12a79``
+     - sign-off (FAIL)
+     - 2,075 x 1,445 die
+     - -0.333
+     - -0.861
+     - +0.039
+     - 106 (all over line buffers)
+     - 0 (29,761 at sign-off)
+     - 583,522
+   * - r13
+     - ``ddfdbfb`` (r12's clone, ECO onward)
+     - sign-off (FAIL)
+     - 2,075 x 1,445 die
+     - -0.333
+     - -0.861
+     - +0.039
+     - 106 (all over line buffers)
+     - 0
+     - 583,522
 
 Records:
 
@@ -145,3 +165,4 @@ Records:
 * ``r07_freeze_outline.rst``: re-cut grid at the freeze outline
 * ``r08_signoff.rst``: ``make signoff`` from a clean checkout
 * ``r09_r11_recut.rst``: re-cut grid at the freeze outline, three attempts
+* ``r12_r13_signoff.rst``: ``make signoff`` at the freeze outline
