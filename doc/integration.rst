@@ -49,26 +49,25 @@ clock generator must keep the two in phase at the block's pins within the
 insertion-delay difference that the block's timing views state.
 
 The table below gives the insertion delay of the base revision as built in
-run r08 on the trial outline, at the slow and fast corners, as
+run r12 at the freeze outline, at the slow and fast corners, as
 ``make clock-report`` measures it with each corner's hand-off SPEF in the
 functional mode. Each arrival is the latency from the clock port to a clock
 pin, midway between its early and late arrival. The final revision's figures
-will come from the release run of ``make clock-report BUILD=build/final``.
+come from ``make clock-report BUILD=build/final`` on its release build.
 
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4742)    2.059 ns  2.306 ns   3.028 ns  0.859 ns  0.973 ns   1.249 ns
-``clk`` SRAM pins (24)      2.081 ns  2.251 ns   2.440 ns  0.853 ns  0.943 ns   1.069 ns
-``axi_clk`` registers (63)  2.324 ns  2.331 ns   2.337 ns  0.991 ns  0.996 ns   1.000 ns
+``clk`` registers (4742)    2.060 ns  3.149 ns   4.034 ns  0.862 ns  1.304 ns   1.647 ns
+``clk`` SRAM pins (24)      2.379 ns  2.695 ns   3.766 ns  0.987 ns  1.120 ns   1.538 ns
+``axi_clk`` registers (63)  2.848 ns  2.998 ns   3.763 ns  1.188 ns  1.245 ns   1.528 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
 No SRAM is clocked by ``axi_clk``. The skew between the earliest and the
-latest register is 0.970 ns (slow) and 0.390 ns (fast) on ``clk``, and
-0.013 ns and 0.008 ns on ``axi_clk``. The mean arrival at the registers of
-``clk`` is 0.026 ns (slow) and 0.023 ns (fast) earlier than that of
-``axi_clk``. Hold repair placed 1,825 hold cells (``hold*``) with
-29,800 um2 of cell area, 1,819 of them ``sg13g2_dlygate4sd3_1``.
+latest register is 1.974 ns (slow) and 0.785 ns (fast) on ``clk``; it is
+still open (README). The mean arrival at the registers of ``clk`` is
+0.151 ns (slow) and 0.059 ns (fast) later than that of ``axi_clk``. Hold
+repair placed 1,920 hold cells (``hold*``) with 31,398 um2 of cell area.
 
 Both resets are active low and may change at any time. Each is synchronized
 inside the block. The minimum pulse lengths and the waits after release are
