@@ -150,6 +150,11 @@ Setup slack, slow           -0.333 ns              -0.995 ns
 Power, workload             141.1 mW               142.4 mW
 ==========================  =====================  ======================
 
+``make handoff`` then wrote the views of both revisions from these builds
+(GDS, LEF, Liberty and SPEF of each corner from its own extraction, the
+synthesized and final netlists with the scan chains, SDC of both modes);
+both ended without error. The views carry the open timing items above.
+
 7 Not run or not met
 ====================
 
