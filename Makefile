@@ -279,7 +279,7 @@ XCHECK_DEMO  := build/verif/xcheck_demo
 .PHONY: xcheck xcheck-demo
 
 xcheck:
-	scripts/run_xcheck.sh rtl $(XCHECK_BUILD)
+	scripts/run_xcheck.sh rtl $(XCHECK_BUILD) 1
 
 # The same check on a copy of the RTL in which the lbl_valid flip-flop has
 # lost its reset. The target passes only if the check fails on lbl_valid.
@@ -291,7 +291,7 @@ xcheck-demo:
 	@if cmp -s rtl/mlseg_out_port.sv $(XCHECK_DEMO)/rtl/mlseg_out_port.sv; then \
 	    echo "xcheck-demo: the lbl_valid reset was not found in mlseg_out_port.sv"; exit 1; \
 	fi
-	@if scripts/run_xcheck.sh $(XCHECK_DEMO)/rtl $(XCHECK_DEMO)/run; then \
+	@if scripts/run_xcheck.sh $(XCHECK_DEMO)/rtl $(XCHECK_DEMO)/run 1; then \
 	    echo "xcheck-demo: the check passed an lbl_valid without reset"; exit 1; \
 	fi
 	@grep -q "lbl_valid is x" $(XCHECK_DEMO)/run/run.log || \

@@ -195,8 +195,29 @@ final-scan-sim:
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_BUILD)/final.v \
 	    SCAN_CHAINS=$(FINAL_BUILD)/scan_chains.tsv SCAN_BUILD=build/verif/scan_final
 
-final-xcheck:
-	scripts/run_xcheck.sh $(FINAL_SRC)/rtl build/verif/xcheck_final
+FINAL_XCHECK_DEMO := build/verif/xcheck_final_demo
+
+.PHONY: final-xcheck-demo
+
+final-xcheck: final-src
+	scripts/run_xcheck.sh $(FINAL_SRC)/rtl build/verif/xcheck_final 2
+
+# The same check on a copy of the final RTL in which UNRELIABLE_COUNT has
+# lost its reset. The target passes only if the check fails on a read of it.
+final-xcheck-demo: final-src
+	@rm -rf $(FINAL_XCHECK_DEMO) && mkdir -p $(FINAL_XCHECK_DEMO)/rtl
+	@cp $(FINAL_SRC)/rtl/*.sv $(FINAL_XCHECK_DEMO)/rtl/
+	@sed -i "s/unreliable_count <= 17'd0;/unreliable_count <= unreliable_count;/" \
+	    $(FINAL_XCHECK_DEMO)/rtl/mlseg_out_port.sv
+	@if cmp -s $(FINAL_SRC)/rtl/mlseg_out_port.sv $(FINAL_XCHECK_DEMO)/rtl/mlseg_out_port.sv; then \
+	    echo "final-xcheck-demo: the UNRELIABLE_COUNT reset was not found in mlseg_out_port.sv"; exit 1; \
+	fi
+	@if scripts/run_xcheck.sh $(FINAL_XCHECK_DEMO)/rtl $(FINAL_XCHECK_DEMO)/run 2; then \
+	    echo "final-xcheck-demo: the check passed an UNRELIABLE_COUNT without reset"; exit 1; \
+	fi
+	@grep -qi "read of 1c: [0-9a-f]*x" $(FINAL_XCHECK_DEMO)/run/run.log || \
+	    { echo "final-xcheck-demo: the check failed, but not on UNRELIABLE_COUNT"; exit 1; }
+	@echo "final-xcheck-demo: the check failed on the UNRELIABLE_COUNT without reset, as it must"
 
 # --------------------------------------------------------------------------
 # Sign-off of the final revision
@@ -228,3 +249,5 @@ final-function: final-src
 ci-final: final-function final-global_place
 	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
 	@$(MAKE) --no-print-directory final-check-floorplan COMPARE_STAGE=pdn
+	@$(MAKE) --no-print-directory final-xcheck
+	@$(MAKE) --no-print-directory final-xcheck-demo

@@ -5,9 +5,11 @@
 
 set -o pipefail
 
-# A modified copy of the RTL can be checked in place of rtl/.
+# A modified copy of the RTL can be checked in place of rtl/. Revision 2 is
+# the final revision, built into build/final/src/rtl.
 rtl_dir=${1:-rtl}
 out_dir=${2:-build/verif/xcheck}
+revision=${3:-1}
 bench=tests/xcheck/mlseg_xcheck_tb.sv
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -23,14 +25,20 @@ fail() {
 # Sources
 # --------------------------------------------------------------------------
 
+case $revision in
+    1) design=design.json ;;
+    2) design=eco/design_final.json ;;
+    *) fail "revision $revision is not 1 or 2" ;;
+esac
+
 rm -rf "$out_dir"
 mkdir -p "$out_dir/rtl"
 
 design_list() {
-    python3 -c "import json, os; print(' '.join(os.path.basename(f) for f in json.load(open('design.json'))['$1']))"
+    python3 -c "import json, os; print(' '.join(os.path.basename(f) for f in json.load(open('$design'))['$1']))"
 }
-files=$(design_list files) || fail "cannot read design.json"
-macros=$(design_list macros) || fail "cannot read design.json"
+files=$(design_list files) || fail "cannot read $design"
+macros=$(design_list macros) || fail "cannot read $design"
 
 sources=()
 for file in $files; do
@@ -75,7 +83,7 @@ done
 # Compile and run
 # --------------------------------------------------------------------------
 
-iverilog -g2012 -DFUNCTIONAL -s mlseg_xcheck_tb -o "$out_dir/xcheck.vvp" \
+iverilog -g2012 -DFUNCTIONAL -s mlseg_xcheck_tb -P mlseg_xcheck_tb.REVISION=$revision -o "$out_dir/xcheck.vvp" \
     "${models[@]}" "${sources[@]}" "$bench" > "$out_dir/compile.log" 2>&1 \
     || fail "compile errors, log $out_dir/compile.log" "$out_dir/compile.log"
 
@@ -87,9 +95,10 @@ seconds=$(( $(date +%s) - start_time ))
 [ $status -eq 124 ] && fail "no verdict after $run_seconds s, log $out_dir/run.log" "$out_dir/run.log"
 [ $status -ne 0 ] && fail "vvp exited with $status, log $out_dir/run.log" "$out_dir/run.log"
 grep -q "VVP ERROR" "$out_dir/run.log" && fail "vvp reported errors, log $out_dir/run.log" "$out_dir/run.log"
+grep -qx "revision: $revision" "$out_dir/run.log" || fail "the bench did not run as revision $revision" "$out_dir/run.log"
 
 traffic=$(grep -m1 "^traffic:" "$out_dir/run.log" | cut -c10-)
-summary="$traffic; $(grep -m1 "samples of the control outputs" "$out_dir/run.log")"
+summary="revision $revision, $traffic; $(grep -m1 "samples of the control outputs" "$out_dir/run.log")"
 if grep -q "^XCHECK PASS$" "$out_dir/run.log" && ! grep -q "^XCHECK FAIL\|^ERROR" "$out_dir/run.log"; then
     echo "xcheck: PASS ($summary, ${seconds} s)"
     exit 0

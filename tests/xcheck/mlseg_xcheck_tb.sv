@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module mlseg_xcheck_tb;
+module mlseg_xcheck_tb #(
+  parameter int REVISION = 1
+);
 
   // ==========================================================================
   // Constants
@@ -18,11 +20,21 @@ module mlseg_xcheck_tb;
   localparam int  CYCLE_LIMIT  = 60000;
   localparam int  WAIT_LIMIT   = 4000;
 
-  localparam logic [7:0] ADDR_ID        = 8'h00;
-  localparam logic [7:0] ADDR_WEIGHT    = 8'h04;
-  localparam logic [7:0] ADDR_MIN_RUN   = 8'h08;
-  localparam logic [7:0] ADDR_THRESHOLD = 8'h0C;
-  localparam logic [7:0] ADDR_STATUS    = 8'h10;
+  localparam logic [7:0] ADDR_ID               = 8'h00;
+  localparam logic [7:0] ADDR_WEIGHT           = 8'h04;
+  localparam logic [7:0] ADDR_MIN_RUN          = 8'h08;
+  localparam logic [7:0] ADDR_THRESHOLD        = 8'h0C;
+  localparam logic [7:0] ADDR_STATUS           = 8'h10;
+  localparam logic [7:0] ADDR_DISTANCE_LIMIT   = 8'h18;
+  localparam logic [7:0] ADDR_UNRELIABLE_COUNT = 8'h1C;
+
+  localparam logic [31:0] ID_VALUE       = (REVISION == 2) ? 32'h4D4C_0205 : 32'h4D4C_0105;
+  localparam logic [31:0] DISTANCE_RESET = 32'h0000_0FFF;
+
+  // DISTANCE_LOW makes most random blocks unreliable, which leaves
+  // UNRELIABLE_COUNT nonzero ahead of the core reset. Bit 8 is set to write
+  // both byte lanes.
+  localparam logic [31:0] DISTANCE_LOW   = 32'h0000_01A0;
 
   // ==========================================================================
   // Ports
@@ -393,6 +405,13 @@ module mlseg_xcheck_tb;
 
   initial begin : main
     int first_label;
+    logic [31:0] unreliable_count;
+
+    $display("revision: %0d", REVISION);
+    if (REVISION != 1 && REVISION != 2) begin
+      fail($sformatf("REVISION is %0d, not 1 or 2", REVISION));
+      finish();
+    end
 
     // both resets, from an unknown start
     @(negedge clk);
@@ -404,7 +423,12 @@ module mlseg_xcheck_tb;
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
     phase = "after both resets";
-    read_expect(ADDR_ID, 32'h4D4C_0105);
+    read_expect(ADDR_ID, ID_VALUE);
+    if (REVISION == 2) begin
+      read_expect(ADDR_DISTANCE_LIMIT, DISTANCE_RESET);
+      read_expect(ADDR_UNRELIABLE_COUNT, 32'h0);
+      bus_write(ADDR_DISTANCE_LIMIT, DISTANCE_LOW);
+    end
     bus_write(ADDR_MIN_RUN, 32'h3);
     bus_write(ADDR_THRESHOLD, 32'h2);
     wait_ready();
@@ -414,6 +438,13 @@ module mlseg_xcheck_tb;
       bus_traffic(8);
     join
     check_field(first_label);
+    if (REVISION == 2) begin
+      bus_read(ADDR_UNRELIABLE_COUNT, unreliable_count);
+      if (unknown(unreliable_count))
+        fail($sformatf("UNRELIABLE_COUNT is %h after the first field", unreliable_count));
+      else if (unreliable_count == 32'h0)
+        fail("UNRELIABLE_COUNT is 0 after the first field, so the core reset has nothing to clear");
+    end
 
     // core reset alone, with beats, labels and bus transfers in flight
     phase = "around a core reset";
@@ -431,12 +462,21 @@ module mlseg_xcheck_tb;
     phase = "after a core reset";
     wait_ready();
     read_expect(ADDR_MIN_RUN, 32'h3);
+    if (REVISION == 2) begin
+      read_expect(ADDR_DISTANCE_LIMIT, DISTANCE_LOW);
+      read_expect(ADDR_UNRELIABLE_COUNT, 32'h0);
+    end
     first_label = labels;
     fork
       feed_field();
       bus_traffic(4);
     join
     check_field(first_label);
+    if (REVISION == 2) begin
+      bus_read(ADDR_UNRELIABLE_COUNT, unreliable_count);
+      if (unknown(unreliable_count))
+        fail($sformatf("UNRELIABLE_COUNT is %h before the register-file reset", unreliable_count));
+    end
 
     // register-file reset alone, with a write and a read left open
     phase = "around a register-file reset";
@@ -478,6 +518,10 @@ module mlseg_xcheck_tb;
         read_expect(ADDR_WEIGHT, 32'h10);
         read_expect(ADDR_MIN_RUN, 32'h2);
         read_expect(ADDR_THRESHOLD, 32'h1);
+        if (REVISION == 2) begin
+          read_expect(ADDR_DISTANCE_LIMIT, DISTANCE_RESET);
+          read_expect(ADDR_UNRELIABLE_COUNT, unreliable_count);
+        end
         bus_traffic(4);
       end
     join
