@@ -228,20 +228,30 @@ SIGNOFF_BUILD := build/signoff/mlseg
 .PHONY: signoff
 
 # Every stage from synthesis to GDS, the sign-off command and the project's
-# own checks, for the base and then for the final revision, which starts
-# from the base's databases. Each part runs even when an earlier one fails,
-# and the target fails if any of them did.
-# FINAL=0 signs off the base alone, while the final revision's flow runs
-# beside it (make final-flow), since that needs only the base's floorplan.
+# own checks, for the base and the final revision. The final revision's flow
+# needs only the base's floorplan, so it runs beside the base's later stages
+# at its own thread count, and its sign-off follows the base's. Each part
+# runs even when an earlier one fails, and the target fails if any of them
+# did. FINAL=0 signs off the base alone.
 FINAL ?= 1
 
-signoff: flow
-	@status=0; \
+signoff: floorplan
+	@status=0; final_flow=; \
+	if [ "$(FINAL)" = 1 ]; then \
+	    mkdir -p $(LOGS); \
+	    echo "final-flow: running beside the base, log $(LOGS)/final_flow.log"; \
+	    $(MAKE) --no-print-directory final-flow > $(LOGS)/final_flow.log 2>&1 & final_flow=$$!; \
+	fi; \
+	$(MAKE) --no-print-directory flow || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	signoff run signoff/mlseg.toml -j $(THREADS) --out $(SIGNOFF_BUILD) || status=1; \
-	if [ "$(FINAL)" = 1 ]; then $(MAKE) --no-print-directory final-signoff BASE_BUILD=$(BUILD) || status=1; fi; \
+	if [ -n "$$final_flow" ]; then \
+	    if wait $$final_flow; then echo "final-flow: done"; \
+	    else echo "final-flow: failed"; tail -30 $(LOGS)/final_flow.log; status=1; fi; \
+	    $(MAKE) --no-print-directory final-signoff BASE_BUILD=$(BUILD) || status=1; \
+	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one part failed"; fi; \
 	exit $$status
 

@@ -18,7 +18,11 @@ FINAL_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F
 # Stages of the final revision run in a make of their own on its build
 # folder. The base's floorplan target is marked old there, so that only
 # flow/floorplan_final.tcl writes the final revision's floorplan.
-FINAL_MAKE := $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) BASE_BUILD=$(BASE_BUILD) FINAL_SHARE=0
+# Its stages always run at FINAL_THREADS, so that they repeat exactly while
+# the base's own stages run beside them.
+FINAL_THREADS ?= 6
+FINAL_MAKE := $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) BASE_BUILD=$(BASE_BUILD) FINAL_SHARE=0 \
+              THREADS=$(FINAL_THREADS)
 FINAL_RUN  := $(FINAL_MAKE) -o floorplan
 
 .PHONY: final-src final-synth final-floorplan final-flow final-stage-synth final-stage-floorplan \
