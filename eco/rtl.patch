@@ -1,6 +1,6 @@
 diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
---- rtl.orig/mlseg.sv	2026-12-25 03:34:49.437340391 +0000
-+++ rtl/mlseg.sv	2026-12-25 03:34:49.441083781 +0000
+--- rtl.orig/mlseg.sv	2026-12-25 08:59:51.053251789 +0000
++++ rtl/mlseg.sv	2026-12-25 09:00:02.067317879 +0000
 @@ -73,42 +73,46 @@
    logic [7:0]  reg_weight;
    logic [3:0]  reg_min_run;
@@ -75,7 +75,15 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -129,6 +133,7 @@
+@@ -122,6 +126,7 @@
+   logic        word_first;
+   logic        word_take;
+   logic        init_busy;
++  logic        init_busy_next;
+   logic [8:0]  init_addr;
+   logic        out_room;
+   logic        out_eof;
+@@ -129,6 +134,7 @@
    logic [7:0]  cfg_weight;
    logic [3:0]  cfg_min_run;
    logic [5:0]  cfg_conf_min;
@@ -83,7 +91,7 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
  
    logic [STAGES:0][31:0] cascade_word;
    logic [STAGES:0]       cascade_eor;
-@@ -153,30 +158,32 @@
+@@ -153,30 +159,33 @@
    );
  
    mlseg_flow u_flow (
@@ -128,6 +136,7 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
 +    .reg_distance_limit (reg_distance_limit),
 +    .adv_next           (adv_next),
 +    .init_busy          (init_busy),
++    .init_busy_next     (init_busy_next),
 +    .init_addr          (init_addr),
 +    .init_done          (init_done),
 +    .entry_word         (cascade_word[0]),
@@ -140,7 +149,7 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
    );
  
    // --------------------------------------------------------------------------
-@@ -191,26 +198,27 @@
+@@ -191,26 +200,27 @@
  
    for (genvar i = 0; i < STAGES; i++) begin : g_stage
      mlseg_stage u_stage (
@@ -168,7 +177,7 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
 +      .rst_n              (rst_core_n),
 +      .scan_en            (scan_en),
 +      .adv_next           (adv_next),
-+      .init_busy          (init_busy),
++      .init_busy_next     (init_busy_next),
 +      .init_addr          (init_addr),
 +      .row_regions        (row_regions),
 +      .cfg_weight         (cfg_weight),
@@ -188,7 +197,7 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
      );
    end
  
-@@ -228,6 +236,7 @@
+@@ -228,6 +238,7 @@
    logic        blk_valid;
    logic [7:0]  blk_region;
    logic        blk_layer;
@@ -196,7 +205,7 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
    logic [10:0] blk_x;
    logic [10:0] blk_y;
    logic [5:0]  blk_conf;
-@@ -258,58 +267,15 @@
+@@ -258,58 +269,15 @@
    );
  
    mlseg_stats u_stats (
@@ -258,7 +267,7 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
      .blk_x          (blk_x),
      .blk_y          (blk_y),
      .blk_conf       (blk_conf),
-@@ -318,7 +284,53 @@
+@@ -318,7 +286,53 @@
      .blk_eor        (blk_eor),
      .blk_eof        (blk_eof),
      .blk_row        (blk_row),
@@ -314,17 +323,20 @@ diff -ruN rtl.orig/mlseg.sv rtl/mlseg.sv
  
  endmodule
 diff -ruN rtl.orig/mlseg_flow.sv rtl/mlseg_flow.sv
---- rtl.orig/mlseg_flow.sv	2026-12-25 03:34:49.437518504 +0000
-+++ rtl/mlseg_flow.sv	2026-12-25 03:34:49.441451249 +0000
-@@ -17,6 +17,7 @@
+--- rtl.orig/mlseg_flow.sv	2026-12-25 08:59:51.053579373 +0000
++++ rtl/mlseg_flow.sv	2026-12-25 09:02:24.453538496 +0000
+@@ -17,8 +17,10 @@
    input  logic [7:0]  reg_weight,
    input  logic [3:0]  reg_min_run,
    input  logic [5:0]  reg_conf_min,
 +  input  logic [11:0] reg_distance_limit,
    output logic        adv_next,
    output logic        init_busy,
++  output logic        init_busy_next,
    output logic [8:0]  init_addr,
-@@ -26,7 +27,8 @@
+   output logic        init_done,
+   output logic [31:0] entry_word,
+@@ -26,7 +28,8 @@
    output logic        entry_eof,
    output logic [7:0]  cfg_weight,
    output logic [3:0]  cfg_min_run,
@@ -334,7 +346,27 @@ diff -ruN rtl.orig/mlseg_flow.sv rtl/mlseg_flow.sv
  );
  
    localparam logic [31:0] PADDING_WORD = {1'b0, 2'd3, 29'd0};
-@@ -149,13 +151,15 @@
+@@ -35,6 +38,9 @@
+   // Initialization sequence
+   // --------------------------------------------------------------------------
+ 
++  // Kept apart from the stages' copies of init_busy, which synthesis would
++  // otherwise merge it into.
++  (* keep *)
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       init_busy <= 1'b1;
+@@ -47,7 +53,8 @@
+     end
+   end
+ 
+-  assign init_done = !init_busy;
++  assign init_done      = !init_busy;
++  assign init_busy_next = init_busy && (init_addr != 9'd511);
+ 
+   // --------------------------------------------------------------------------
+   // Entry register source
+@@ -149,13 +156,15 @@
    // Taken on the edge at which stage 1 samples the field's first block.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -646,9 +678,15 @@ diff -ruN rtl.orig/mlseg_regs.sv rtl/mlseg_regs.sv
        s_axi_rvalid <= 1'b0;
      end
 diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
---- rtl.orig/mlseg_stage.sv	2026-12-25 03:34:49.437959590 +0000
-+++ rtl/mlseg_stage.sv	2026-12-25 03:34:49.442050621 +0000
-@@ -12,6 +12,7 @@
+--- rtl.orig/mlseg_stage.sv	2026-12-25 08:59:51.054042059 +0000
++++ rtl/mlseg_stage.sv	2026-12-25 09:00:05.247181560 +0000
+@@ -7,11 +7,12 @@
+   input  logic        rst_n,
+   input  logic        scan_en,
+   input  logic        adv_next,
+-  input  logic        init_busy,
++  input  logic        init_busy_next,
+   input  logic [8:0]  init_addr,
    input  logic [3:0]  row_regions,
    input  logic [7:0]  cfg_weight,
    input  logic [3:0]  cfg_min_run,
@@ -656,7 +694,32 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
    input  logic [31:0] in_word,
    input  logic        in_eor,
    input  logic        in_eof,
-@@ -395,8 +396,7 @@
+@@ -37,6 +38,7 @@
+   // ------------------------------------------------------------------------
+ 
+   logic advance;
++  logic init_busy;
+   logic stage_clk;
+ 
+   // Each stage keeps its own copy beside its clock gate; without keep,
+@@ -49,6 +51,16 @@
+       advance <= adv_next;
+   end
+ 
++  // Each stage also keeps its own init_busy, which gates both line buffers'
++  // write ports, because one register for all stages missed setup at stage 1.
++  (* keep *)
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      init_busy <= 1'b1;
++    else
++      init_busy <= init_busy_next;
++  end
++
+   // The gate stays open during reset, so that the stage's registers see a
+   // clock edge while reset is low even when reset was low from power-up.
+   logic gate_enable;
+@@ -395,8 +407,7 @@
    logic [31:0] word_s3;
    logic [9:0]  s0_s3;
    logic [9:0]  s1_s3;
@@ -666,7 +729,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
    logic        left_present_s3;
    logic        depth_s3;
    logic        real_s3;
-@@ -404,6 +404,7 @@
+@@ -404,6 +415,7 @@
    logic        eof_s3;
    logic        field_start_s3;
    logic [7:0]  weight;
@@ -674,7 +737,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
  
    always_ff @(posedge stage_clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -421,30 +422,43 @@
+@@ -421,30 +433,43 @@
      word_s3         <= word_s2;
      s0_s3           <= saturated_sum(ax0_s2, ay0_s2);
      s1_s3           <= saturated_sum(ax1_s2, ay1_s2);
@@ -727,7 +790,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
  
    logic [31:0]        word_s4;
    logic [11:0]        dw0_s4;
-@@ -477,7 +491,8 @@
+@@ -477,7 +502,8 @@
      dw1_s4          <= product1[15:4];
      p0_s4           <= term0;
      p1_s4           <= term1;
@@ -737,7 +800,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
      depth_s4        <= depth_s3;
      field_start_s4  <= field_start_s3;
    end
-@@ -502,6 +517,7 @@
+@@ -502,6 +528,7 @@
    logic        pick0_s5;
    logic        pick1_s5;
    logic        left_present_s5;
@@ -745,7 +808,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
    logic        real_s5;
    logic        eor_s5;
    logic        eof_s5;
-@@ -523,6 +539,7 @@
+@@ -523,6 +550,7 @@
      pick0_s5        <= margin0 > 15'sd0;
      pick1_s5        <= margin1 > 15'sd0;
      left_present_s5 <= left_present_s4;
@@ -753,7 +816,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
      if (field_start_s4)
        min_run <= cfg_min_run;
    end
-@@ -532,7 +549,8 @@
+@@ -532,7 +560,8 @@
    // ------------------------------------------------------------------------
  
    // Only the select on the left plane, the minimum-run hold and the run
@@ -763,7 +826,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
    // word whatever the buffer returned, which keeps the irregular rows after
    // a reset from ever carrying a block. out_column starts seven columns
    // behind next_column, the distance it keeps inside every row, so the first
-@@ -542,6 +560,7 @@
+@@ -542,6 +571,7 @@
    logic       pick;
    logic       hold;
    logic       plane;
@@ -771,7 +834,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
    logic [3:0] run;
    logic       pass;
  
-@@ -549,6 +568,7 @@
+@@ -549,6 +579,7 @@
      pick  = plane_left ? pick1_s5 : pick0_s5;
      hold  = left_present_s5 && (pick != plane_left) && (run_left < min_run);
      plane = hold ? plane_left : pick;
@@ -779,7 +842,7 @@ diff -ruN rtl.orig/mlseg_stage.sv rtl/mlseg_stage.sv
      if (left_present_s5 && (plane == plane_left))
        run = (run_left == 4'd15) ? 4'd15 : run_left + 4'd1;
      else
-@@ -570,7 +590,7 @@
+@@ -570,7 +601,7 @@
        else if (pass)
          out_word <= word_s5;
        else
