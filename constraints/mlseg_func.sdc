@@ -32,6 +32,11 @@ set_case_analysis 0 [get_ports test_mode]
 # bus outputs through paths that no mode times.
 if {![info exists ::mlseg_scan_free] || !$::mlseg_scan_free} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en changes only around a shift, and shift mode times its setup
+    # at the 40 ns shift period. Held to the 3.5 ns vector budget at the
+    # functional period, its 4,800 loads bound repair in the flow (r14 trial).
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # --------------------------------------------------------------------------

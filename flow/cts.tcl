@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/settings.tcl
+source flow/clock_tree.tcl
 read_stage place
 read_constraints
 
@@ -60,22 +61,50 @@ set clock_wire_limit 250
 repair_clock_nets -max_wire_length $clock_wire_limit
 
 # --------------------------------------------------------------------------
-# SRAM clock pins on register leaves
+# Clock gate outputs
 # --------------------------------------------------------------------------
 
-proc driver_of {net} {
+# A gated tree's root stands at the centre of its registers. The statistics
+# gate (sg13g2_slgcp_1, the only size) drove its root 285 um away, which cost
+# 0.53 ns at the slow corner on routed estimates (trial of r14). A gate
+# whose loads lie farther than the limit drives a strong buffer beside it.
+set trunk_master    [[ord::get_db] findMaster sg13g2_buf_16]
+set gate_load_limit 25.0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    lassign [$output getAvgXY] found gate_x gate_y
+    set far 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
+        if {$iterm eq $output} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_load_limit * $dbu} { set far 1 }
     }
-    return NULL
-}
+    if {!$far} continue
 
-# The delay cells that balance axi_clk sit at its root and count as tree
-# buffers, so that its leaves still trace back to the port.
-proc is_tree_buffer {inst} {
-    set master [[$inst getMaster] getName]
-    return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+    set buffer [odb::dbInst_create $block $trunk_master clkbuf_gate_$gate_buffers]
+    set gated  [odb::dbNet_create $block clknet_gate_$gate_buffers]
+    $gated setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $gated
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $gated
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+    puts "  [$inst getName] drives clkbuf_gate_[expr {$gate_buffers - 1}]"
 }
+puts "Clock gate output buffers: $gate_buffers"
+
+# --------------------------------------------------------------------------
+# SRAM clock pins on register leaves
+# --------------------------------------------------------------------------
 
 # Net that a leaf's tree grows from: the clock port's net or a gate output.
 proc tree_origin {net} {
@@ -96,7 +125,7 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
     set leaf 1
     foreach iterm [$net getITerms] {
-        if {$iterm ne $driver && [is_tree_buffer [$iterm getInst]]} { set leaf 0; break }
+        if {$iterm ne $driver && [is_tree_cell [$iterm getInst]]} { set leaf 0; break }
     }
     if {$leaf} { dict lappend leaves [[tree_origin $net] getName] $net }
 }
@@ -181,7 +210,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver} continue
         set inst [$iterm getInst]
-        if {[is_tree_buffer $inst]} {
+        if {[is_tree_cell $inst]} {
             set trunk 1
         } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
             lappend registers $iterm
@@ -230,135 +259,41 @@ foreach net [$block getNets] {
 }
 
 # --------------------------------------------------------------------------
+# Trunk buffers
+# --------------------------------------------------------------------------
+
+# The builder and its wire repair put buf_2 and buf_4 on trunk nets of a few
+# hundred microns, where each took 0.2 to 0.3 ns at the slow corner (r13).
+# Every buffer that drives another tree cell becomes the strongest one.
+
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getMaster] eq $trunk_master} continue
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [is_tree_cell [$iterm getInst]]} {
+            $inst swapMaster $trunk_master
+            incr upsized
+            break
+        }
+    }
+}
+puts "Trunk buffers made sg13g2_buf_16: $upsized"
+
+# --------------------------------------------------------------------------
 # Tree balance
 # --------------------------------------------------------------------------
 
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+report_clock_figures
 
-# The axi_clk tree reaches 63 registers and comes out some 1.8 ns shorter
-# than the clk tree, whose gated branches set its depth. Delay cells and then
-# buffers are put at its root until the two means at the slow corner lie
-# within the window, so the synchronous paths between them see no skew.
-set balance_window 0.05
-set coarse_step    0.5
-set axi_pin        [$block findBTerm axi_clk]
-set axi_box        [[lindex [$axi_pin getBPins] 0] getBBox]
-set axi_location   [list [expr {([$axi_box xMin] + [$axi_box xMax]) / 2.0 / $dbu}] \
-                         [expr {([$axi_box yMin] + [$axi_box yMax]) / 2.0 / $dbu - 20.0}]]
-set balance_cells  0
-
-while {1} {
-    set clk_latency [mean_clock_arrival clk slow]
-    set axi_latency [mean_clock_arrival axi_clk slow]
-    set shortfall   [expr {$clk_latency - $axi_latency}]
-    puts [format "Balance: clk %.3f ns, axi_clk %.3f ns" $clk_latency $axi_latency]
-    if {$shortfall <= $balance_window} break
-    set cell [expr {$shortfall > $coarse_step ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
-    insert_buffer -net [[$axi_pin getNet] getName] -buffer_cell $cell -location $axi_location \
-        -buffer_name axi_clk_balance_ -net_name axi_clk_balance_net_
-    incr balance_cells
-    estimate_parasitics -placement
-}
-puts "Balance cells on axi_clk: $balance_cells"
-
-# --------------------------------------------------------------------------
-# Port registers near the mean arrival
-# --------------------------------------------------------------------------
-
-# Port budgets count from the mean arrival of the registers, so a register
-# on a port path that lies far from the mean takes the difference out of its
-# port's budget, and sign-off bounds it (r05: a chain's last register 0.72 ns
-# late). Each such register moves to the nearest leaf of its own tree whose
-# registers lie near the mean.
-set port_window 0.25
-set quiet_ports {clk axi_clk rst_n axi_rst_n scan_en test_mode}
-
-proc is_register {inst} { return [string match sg13g2_*df* [[$inst getMaster] getName]] }
-
-# Registers reached from a net through combinational cells, forward to the
-# loads or backward to the drivers.
-proc registers_from {net direction} {
-    set found {}
-    set nets [list $net]
-    set seen {}
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            if {[dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-                if {[is_register $inst]} { dict set found [$inst getName] $inst; continue }
-                if {[[$inst getMaster] isBlock]} continue
-                foreach other [$inst getITerms] {
-                    if {$direction eq "forward" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-                    if {[$other getNet] ne "NULL"} { lappend next [$other getNet] }
-                }
-            }
-        }
-        set nets $next
-    }
-    return $found
-}
-
-set port_registers {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in $quiet_ports || [$bterm getNet] eq "NULL"} continue
-    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
-    set port_registers [dict merge $port_registers [registers_from [$bterm getNet] $direction]]
-}
-
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set register_arrival {}
-set leaf_times {}
-dict for {clock pins} $latencies {
-    dict for {pin corners} $pins {
-        set time [sta::time_sta_ui [dict get $corners slow]]
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set register_arrival [[$iterm getInst] getName] [list $clock $time]
-        dict lappend leaf_times [[$iterm getNet] getName] $time
-    }
-}
-set leaf_arrival [dict map {name times} $leaf_times { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
-set means {}
-foreach clock {clk axi_clk} { dict set means $clock [mean_clock_arrival $clock slow] }
-
-set moved 0
-dict for {name inst} $port_registers {
-    if {![dict exists $register_arrival $name]} continue
-    lassign [dict get $register_arrival $name] clock time
-    set mean [dict get $means $clock]
-    if {abs($time - $mean) <= $port_window} continue
-    set iterm  [$inst findITerm CLK]
-    set origin [tree_origin [$iterm getNet]]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    foreach net [dict get $leaves [$origin getName]] {
-        if {[sink_count $net] >= $max_fanout} continue
-        if {![dict exists $leaf_arrival [$net getName]]} continue
-        if {abs([dict get $leaf_arrival [$net getName]] - $mean) > $port_window} continue
-        lassign [[[driver_of $net] getInst] getLocation] x y
-        set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $net
-            set best_gap $gap
-        }
-    }
-    if {$best eq ""} {
-        puts [format "  %-44s %.3f ns, mean %.3f ns: no leaf of its tree near the mean" $name $time $mean]
-        continue
-    }
-    $iterm disconnect
-    $iterm connect $best
-    incr moved
-    puts [format "  %-44s %.3f ns to %-28s %.3f ns, %6.1f um away" $name $time [$best getName] \
-        [dict get $leaf_arrival [$best getName]] [expr {$best_gap / double($dbu)}]]
-}
-puts "Port registers: [dict size $port_registers], moved nearer the mean: $moved"
-
+balance_tree clkbuf_skew_ {estimate_parasitics -placement}
+global_connect
 estimate_parasitics -placement
 
 # Port budgets count from the built trees.

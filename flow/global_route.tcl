@@ -44,6 +44,8 @@ global_route -congestion_report_file $congestion_report -congestion_iterations $
 estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
 
+report_clock_figures
+
 # The global router derates Metal5 over a turned line buffer, although the
 # macro has nothing on Metal5: it halves Metal5 wherever the macro's Metal4
 # obstruction lies, since the via from Metal5 up to TopMetal1 is wide, and
