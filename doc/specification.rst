@@ -497,6 +497,17 @@ slow corner. There is one clock gate per stage, on that stage's advance copy,
 and one on the statistics unit's enable. Every clock gate passes the clock
 when ``scan_en`` is high.
 
+The trees are built by the tool's tree builder and then shaped by the clock
+stage. A clock gate whose loads lie more than 25 um away drives a buffer
+beside it, every buffer that drives another tree cell is the strongest size,
+and each SRAM's clock pins take a leaf buffer of their own. Delay cells then
+balance the branches: each cell of the tree is compared with the 90th
+percentile of the register arrivals at the slow corner, and a delay cell goes
+in front of the highest cells whose registers all arrive more than 0.12 ns
+earlier. The same rule brings ``axi_clk`` to the arrival of ``clk``, and it
+keeps the port registers, which all sit on ungated branches, near the mean
+arrival that the port budgets count from.
+
 8.2 Resets
 ----------
 
