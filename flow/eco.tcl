@@ -12,19 +12,43 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
-set spef $build_dir/detailed_route.spef
 
 # --------------------------------------------------------------------------
-# Violations
+# Parasitics
 # --------------------------------------------------------------------------
+
+# Sign-off times the slow corner with 12% more capacitance than the nominal
+# extraction and the fast corner with 12% less. The routed base met setup by
+# 0.264 ns at nominal but missed it by 0.295 ns at sign-off (r13), and repair
+# judged at nominal never saw that path, so the stage reads the corner files
+# of flow/extract.tcl throughout.
+proc extract_and_read {db spef} {
+    set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef FLOW_BUILD=$::build_dir FLOW_THREADS=$threads \
+        openroad -threads $threads -no_splash -exit flow/extract.tcl > $::build_dir/logs/eco_extract.log 2>@1
+    foreach corner $::flow_corners { read_spef -corner $corner [file rootname $spef]_$corner.spef }
+}
+
+# Extraction in this session would drop the router's patches from the
+# database, and r12 then lost 29,000 minimum-area shapes, so a saved copy is
+# extracted in a session of its own.
+proc extract_routed {} {
+    set copy $::build_dir/eco_extract.odb
+    write_db $copy
+    extract_and_read $copy $::build_dir/eco.spef
+    file delete $copy
+}
 
 # Placement estimates come first, so that the nets that repair changes or
 # adds are estimated from their pins rather than from wire-load models. The
 # extracted parasitics then replace them on every routed net.
-proc read_parasitics {} {
-    estimate_parasitics -placement
-    foreach corner $::flow_corners { read_spef -corner $corner $::spef }
-}
+estimate_parasitics -placement
+extract_and_read $build_dir/detailed_route.odb $build_dir/eco_base.spef
+report_stage_timing "detailed route, sign-off corners"
+
+# --------------------------------------------------------------------------
+# Violations
+# --------------------------------------------------------------------------
 
 # Fanout counts the loads that switch, so antenna diodes stay out of it,
 # as in the sign-off's electrical check.
@@ -42,6 +66,19 @@ proc fanout_violations {} {
     return $count
 }
 
+proc electrical_violations {} {
+    sta::with_output_to_variable checks {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    return [regexp -all {\(VIOLATED\)} $checks]
+}
+
+proc worst_setup {} {
+    tcl::mathfunc::min {*}[lmap corner $::flow_corners {
+        sta::worst_slack_scene [sta::find_scene $corner] max
+    }]
+}
+
 proc count_violations {} {
     set setup 0
     set hold  0
@@ -50,93 +87,51 @@ proc count_violations {} {
         if {[sta::worst_slack_scene $scene max] < 0} { incr setup }
         if {[sta::worst_slack_scene $scene min] < 0} { incr hold }
     }
-    sta::with_output_to_variable checks {
-        report_check_types -max_slew -max_capacitance -violators
-    }
-    set electrical [regexp -all {\(VIOLATED\)} $checks]
-    set fanout   [fanout_violations]
-    set antennas [check_antennas]
+    set electrical [electrical_violations]
+    set fanout     [fanout_violations]
+    set antennas   [check_antennas]
     puts "Violations: setup at $setup corner(s), hold at $hold corner(s),\
         $electrical slew or capacitance, $fanout fanout, $antennas antenna net(s)"
     return [expr {$setup + $hold + $electrical + $fanout + $antennas}]
 }
 
-read_parasitics
-report_stage_timing "detailed route"
-
-# Repair runs even when the flow's own limits are met, because its margins
-# stand for the sign-off's heavier slow-corner capacitance.
-count_violations
-
-# --------------------------------------------------------------------------
-# Repair
-# --------------------------------------------------------------------------
-
-# Cells that exist now keep their places, so only new and resized cells move
-# and only their nets are routed again.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+# Figures for the final comparison
+proc figures {} {
+    set result {}
+    foreach corner $::flow_corners {
+        set scene [sta::find_scene $corner]
+        dict set result "setup $corner" [sta::worst_slack_scene $scene max]
+        dict set result "hold $corner"  [sta::worst_slack_scene $scene min]
+    }
+    dict set result electrical [electrical_violations]
+    return $result
 }
 
-# Sign-off reads the slow corner with 12% more capacitance than the flow's
-# extraction, which put 0.49 ns of slew here against 0.61 ns there (r05), so
-# the margins cover that difference.
-set slew_margin  30
-set cap_margin   20
-set setup_margin 0.02
+count_violations
+set base_figures [figures]
+
+# --------------------------------------------------------------------------
+# Limits and margins
+# --------------------------------------------------------------------------
+
+# The parasitics carry the sign-off corners, so the margins cover only what
+# routing adds to the nets that repair changes.
+set slew_margin  10
+set cap_margin   10
+set setup_margin 0.05
 set hold_margin  0.03
 
-# Antenna diodes count as loads against the fanout limit of 8, though they
-# switch nothing. A net over the limit by its diodes alone is held, since
-# buffering it only cuts a routed net apart for no gain, unless its load is
-# near the 300 fF limit of a small driver (r06 left one at 308 fF held).
-set held_cap_limit 200e-15
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set loads  0
-    set diodes 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr diodes } else { incr loads }
-    }
-    if {$diodes && $loads <= 8 && $loads + $diodes > 8} {
-        set load_cap [[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max]
-        if {$load_cap > $held_cap_limit} continue
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
-puts "Nets over the fanout limit by their diodes alone: [llength $held_nets]"
-
-# The global router sees Metal5 over the turned line buffers closed
-# (flow/global_route.tcl), so incremental routing must accept overflow there
-# or it stops (GRT-0232).
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-
-# Hold cells drive their loads with slow edges, and an SRAM data pin behind
-# one saw 0.85 ns of slew (r06), so slew and load are repaired once more.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-
-# Loads near the limit
-# The repair above judges changed nets by estimates, which read less than the
-# routed load, and sign-off adds 12% to the extracted capacitance at the slow
-# corner, so a routed net can pass here and fail there (r06: 308 fF against
-# 300 fF). A driver whose load, so scaled, passes 95% of its limit gets a
-# strong buffer that takes the whole net.
-proc output_cap_limits {liberty} {
-    set limits  {}
-    set default 0.3
+# Cell limits
+proc liberty_limits {liberty} {
+    set limits     {}
+    set cap        0.3
+    set transition 2.5
     set cell ""
     set pin  ""
     set file [open $liberty]
     while {[gets $file line] >= 0} {
-        if {[regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} { set default $value }
+        if {[regexp {default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} { set cap $value }
+        if {[regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} { set transition $value }
         if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} { set pin "" }
         if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} continue
         if {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
@@ -144,44 +139,157 @@ proc output_cap_limits {liberty} {
         }
     }
     close $file
-    return [list [expr {$default * 1e-12}] $limits]
+    return [list [expr {$cap * 1e-12}] $limits $transition]
 }
 
-set signoff_cap_scale 1.12
-set cap_fill          0.95
-set load_buffer       sg13g2_buf_8
-lassign [output_cap_limits $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] default_cap_limit cap_limits
+lassign [liberty_limits $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+    default_cap_limit cap_limits max_transition
 
-proc buffer_heavy_nets {} {
-    set heavy_nets {}
+# Macro limits
+# Each macro pin is held to the tightest slew and load limits in its Liberty.
+set macro_slew_limits {}
+set macro_cap_limits  {}
+foreach master $sram_masters {
+    set file [open $sram_dir/lib/$master[lindex [dict get $corner_files slow] 1].lib]
+    set text [read $file]
+    close $file
+    set values [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} $text]
+    dict set macro_slew_limits $master [tcl::mathfunc::min {*}[lmap {match value} $values { set value }]]
+    set values [regexp -all -inline {max_capacitance\s*:\s*"?([0-9.]+)} $text]
+    dict set macro_cap_limits $master [expr {[tcl::mathfunc::min {*}[lmap {match value} $values { set value }]] * 1e-12}]
+}
+
+proc cap_limit {driver} {
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} { return [dict get $::macro_cap_limits [$master getName]] }
+    set key [$master getName]/[[$driver getMTerm] getName]
+    expr {[dict exists $::cap_limits $key] ? [dict get $::cap_limits $key] : $::default_cap_limit}
+}
+
+proc slow_load {net} {
+    [sta::find_net [$net getName]] capacitance [sta::find_scene slow] max
+}
+
+# Worst slew and load of a net, each as a fraction of its limit
+proc electrical_fill {net driver} {
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        set limit $::max_transition
+        if {[$master isBlock] && [$iterm isInputSignal]} { set limit [dict get $::macro_slew_limits [$master getName]] }
+        set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max] / $limit)}]
+    }
+    list $slew [expr {[slow_load $net] / [cap_limit $driver]}]
+}
+
+# Slew or load within the margins of its limit
+proc near_limits {net driver} {
+    lassign [electrical_fill $net $driver] slew load
+    expr {$slew > 1 - $::slew_margin / 100.0 || $load > 1 - $::cap_margin / 100.0}
+}
+
+# SRAM outputs count, since the final revision put three statistics outputs
+# at 69 to 74 fF against their 64 fF limit (r13).
+proc cell_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return "" }
+        return $iterm
+    }
+    return ""
+}
+
+# Diode nets
+# Antenna diodes count as loads against the fanout limit of 8 in repair,
+# though they switch nothing and sign-off leaves them out. Repair then cuts
+# such a net apart and routes the pieces again, and in r13 two pieces came
+# back on Metal5 beside a stage-5 read path (5 fF, 0.04 ns) and beside the
+# statistics address net, which then failed slew (16 fF). A net over the
+# limit by its diodes alone is held unless its slew or load is near its
+# limit.
+proc hold_diode_nets {} {
+    set held {}
     foreach net [$::block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-        set driver ""
+        set loads  0
+        set diodes 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {![$iterm isInputSignal]} continue
+            if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr diodes } else { incr loads }
         }
-        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
-        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-        set key   [[[$driver getInst] getMaster] getName]/[[$driver getMTerm] getName]
-        set limit [expr {[dict exists $::cap_limits $key] ? [dict get $::cap_limits $key] : $::default_cap_limit}]
-        set load  [[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max]
-        if {$load * $::signoff_cap_scale > $::cap_fill * $limit} {
-            lappend heavy_nets [list $net $driver $load $limit]
-        }
+        if {!$diodes || $loads > 8 || $loads + $diodes <= 8} continue
+        set driver [cell_driver $net]
+        if {$driver eq "" || [near_limits $net $driver]} continue
+        $net setDoNotTouch 1
+        lappend held $net
     }
-    foreach entry $heavy_nets {
-        lassign $entry net driver load limit
-        lassign [[$driver getInst] getLocation] x y
+    puts "Nets over the fanout limit by their diodes alone, held: [llength $held]"
+    return $held
+}
+
+proc release_nets {nets} {
+    foreach net $nets { $net setDoNotTouch 0 }
+}
+
+# Weak drivers
+# Repair judges slew and load on estimated wires, which read short on a net
+# that the router took the long way. The statistics address net has 700 um
+# of wire between pins 376 um apart, and repair left it at 2.36 ns
+# against 2.51 ns even with a 30% slew margin. A driver whose net is within
+# the margins of its slew or load limit gets a strong buffer that takes the
+# whole net.
+set load_buffer sg13g2_buf_8
+
+proc buffer_weak_drivers {} {
+    set weak {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        set driver [cell_driver $net]
+        if {$driver ne "" && [near_limits $net $driver]} { lappend weak [list $net $driver] }
+    }
+    foreach entry $weak {
+        lassign $entry net driver
+        lassign [electrical_fill $net $driver] slew load
+        lassign [$driver getAvgXY] found x y
         insert_buffer -net [get_nets [$net getName]] -buffer_cell $::load_buffer \
             -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
             -buffer_name eco_load_ -net_name eco_load_net_
-        puts [format "  %-40s %6.1f fF against %6.1f fF" [$net getName] [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+        puts [format "  %-40s slew %3.0f%%, load %3.0f%% of limit" [$net getName] [expr {$slew * 100}] [expr {$load * 100}]]
     }
-    puts "Heavy nets buffered: [llength $heavy_nets]"
-    return [llength $heavy_nets]
+    puts "Weak drivers buffered: [llength $weak]"
+    return [llength $weak]
 }
 
-buffer_heavy_nets
+# --------------------------------------------------------------------------
+# Placement and routing of changes
+# --------------------------------------------------------------------------
+
+# Cells that exist now keep their places, so only new and resized cells move
+# and only their nets are routed again.
+proc lock_cells {} {
+    set before {}
+    foreach inst [$::block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    return $before
+}
+
+proc unlock_cells {} {
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    }
+}
+
+proc changed_cells {before} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] ||
+            [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
 
 # A resized cell keeps its lock, and a wider one then overlaps a neighbour
 # that the detailed placer may not move either (DPL-0033 on a 3-thread
@@ -194,11 +302,6 @@ proc release_resized {before} {
         if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} { $inst setPlacementStatus PLACED }
     }
 }
-
-release_resized $before
-detailed_placement
-check_placement -verbose
-foreach net $held_nets { $net setDoNotTouch 0 }
 
 # Nets of new, moved or resized cells lose their wires and are routed
 # again. Returns the number of such nets.
@@ -213,17 +316,16 @@ proc route_changes {before} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
         }
     }
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-    }
+    unlock_cells
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "Nets to route again: [dict size $touched]"
-    if {![dict size $touched]} { return 0 }
 
     global_connect
     global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco.rpt
+    if {![dict size $touched]} { return 0 }
+
     set_routing
     set route_arguments [list -output_drc $::report_dir/eco_drc.rpt -verbose 1]
     detailed_route {*}$route_arguments
@@ -238,50 +340,75 @@ proc route_changes {before} {
     return [dict size $touched]
 }
 
-proc lock_cells {} {
-    set before {}
-    foreach inst [$::block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-    return $before
-}
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
 
-# Extraction in this session would drop the router's patches from the
-# database, and r12 then lost 29,000 minimum-area shapes, so a saved copy is
-# extracted in a session of its own.
-proc extract_and_read {} {
-    set copy $::build_dir/eco_extract.odb
-    write_db $copy
-    exec env EXTRACT_DB=$copy EXTRACT_SPEF=$::build_dir/eco.spef FLOW_BUILD=$::build_dir \
-        FLOW_THREADS=[expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] \
-        openroad -threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}] \
-        -no_splash -exit flow/extract.tcl > $::build_dir/logs/eco_extract.log 2>@1
-    file delete $copy
-    foreach corner $::flow_corners { read_spef -corner $corner $::build_dir/eco.spef }
-}
+# Repair runs even when the limits are met, because its margins cover what
+# routing adds.
+set before [lock_cells]
+set held   [hold_diode_nets]
 
+# The global router sees Metal5 over the turned line buffers closed
+# (flow/global_route.tcl), so incremental routing must accept overflow there
+# or it stops (GRT-0232). Every call names its report, the start of a round
+# too: the router keeps the previous name by pointer, and a call without one
+# wrote files named after freed memory into the working folder (r12).
+global_route -start_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_start.rpt
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+
+# Setup is repaired by sizing and pin swaps first. A buffer cuts a routed
+# net in two, and the incremental router sends the new pieces round the
+# closed Metal5 over the turned line buffers (r13: a hold buffer's net grew
+# from 835 um to 1,886 um of guides). Buffers come in only if sizing leaves
+# a miss.
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+if {[worst_setup] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Hold cells drive their loads with slow edges, and an SRAM data pin behind
+# one saw 0.85 ns of slew (r06), so slew and load are repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+buffer_weak_drivers
+
+# Placement and routing
+release_resized $before
+detailed_placement
+check_placement -verbose
+release_nets $held
 set changed [route_changes $before]
 
 # --------------------------------------------------------------------------
-# Loads after routing
+# Rounds on routed parasitics
 # --------------------------------------------------------------------------
 
-# Buffers that repair added carry estimated loads until they are routed, and
-# one such net came out at 371 fF (r08), so the routed loads are read again
-# and the heavy ones buffered, for up to two rounds.
-set load_rounds 2
-for {set round 1} {$round <= $load_rounds && $changed} {incr round} {
-    extract_and_read
+# Nets that repair changed carry estimates until they are routed, and one
+# came out at 371 fF (r08), so each round checks the routed design again,
+# for up to two rounds.
+set rounds 2
+for {set round 1} {$round <= $rounds && $changed} {incr round} {
+    extract_routed
+    report_stage_timing "ECO round $round"
     set before [lock_cells]
-    global_route -start_incremental -allow_congestion
-    if {![buffer_heavy_nets]} {
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-        }
-        # Every call names its report: the router keeps the previous name by
-        # pointer, and a call without one wrote files named after freed
-        # memory into the working folder (r12).
+    global_route -start_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco_start.rpt
+
+    # Slew and load
+    buffer_weak_drivers
+    if {[electrical_violations]} {
+        set held [hold_diode_nets]
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+        release_nets $held
+    }
+
+    # Setup by sizing
+    if {[worst_setup] < 0} {
+        repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
+    }
+
+    if {![changed_cells $before]} {
+        unlock_cells
         global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco.rpt
         break
     }
@@ -291,13 +418,31 @@ for {set round 1} {$round <= $load_rounds && $changed} {incr round} {
     set changed [route_changes $before]
 }
 
-report_cell_kinds
-write_stage eco
-
 # --------------------------------------------------------------------------
 # Result
 # --------------------------------------------------------------------------
 
-extract_and_read
+extract_routed
 report_stage_timing "ECO"
 count_violations
+
+# The result is written only if it is no worse than the routed base at
+# either corner, on setup and hold below zero and on the count of slew and
+# load misses.
+set final_figures [figures]
+puts [format "  %-12s %12s %12s" figure "routed base" ECO]
+set losses {}
+dict for {figure base} $base_figures {
+    set final [dict get $final_figures $figure]
+    if {$figure eq "electrical"} {
+        puts [format "  %-12s %12d %12d" $figure $base $final]
+        if {$final > $base} { lappend losses $figure }
+    } else {
+        puts [format "  %-12s %12.3f %12.3f" $figure [sta::time_sta_ui $base] [sta::time_sta_ui $final]]
+        if {$final < min($base, 0.0) - 1e-12} { lappend losses $figure }
+    }
+}
+if {[llength $losses]} { error "the ECO result is worse than the routed base: [join $losses {, }]" }
+
+report_cell_kinds
+write_stage eco
