@@ -426,9 +426,10 @@ extract_routed
 report_stage_timing "ECO"
 count_violations
 
-# The result is written only if it is no worse than the routed base at
-# either corner, on setup and hold below zero and on the count of slew and
-# load misses.
+# The result is kept only if it is no worse than the routed base at either
+# corner, on setup and hold below zero and on the count of slew and load
+# misses. Otherwise the routed base passes on unchanged, and sign-off reads
+# its misses.
 set final_figures [figures]
 puts [format "  %-12s %12s %12s" figure "routed base" ECO]
 set losses {}
@@ -442,7 +443,11 @@ dict for {figure base} $base_figures {
         if {$final < min($base, 0.0) - 1e-12} { lappend losses $figure }
     }
 }
-if {[llength $losses]} { error "the ECO result is worse than the routed base: [join $losses {, }]" }
+if {[llength $losses]} {
+    puts "WARNING: the ECO result is worse than the routed base ([join $losses {, }]), which passes on unchanged"
+    file copy -force $build_dir/detailed_route.odb $build_dir/eco.odb
+    exit
+}
 
 report_cell_kinds
 write_stage eco
