@@ -154,6 +154,16 @@ stage does not give.
      - 106 (all over line buffers)
      - 0
      - 583,522
+   * - r14
+     - ``ad6a965``
+     - detailed route (stopped); final revision: global route (overflow)
+     - 2,075 x 1,445 die
+     - +0.338
+     - 0
+     - -0.076
+     - 93 over line buffers; final revision 11 elsewhere (19 tracks)
+     - 0
+     - 583,052
 
 Records:
 
@@ -166,3 +176,4 @@ Records:
 * ``r08_signoff.rst``: ``make signoff`` from a clean checkout
 * ``r09_r11_recut.rst``: re-cut grid at the freeze outline, three attempts
 * ``r12_r13_signoff.rst``: ``make signoff`` at the freeze outline
+* ``r14_clock_tree.rst``: clock tree restructure, final revision's route
