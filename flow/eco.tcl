@@ -79,6 +79,12 @@ proc worst_setup {} {
     }]
 }
 
+proc worst_hold {} {
+    tcl::mathfunc::min {*}[lmap corner $::flow_corners {
+        sta::worst_slack_scene [sta::find_scene $corner] min
+    }]
+}
+
 proc count_violations {} {
     set setup 0
     set hold  0
@@ -119,7 +125,7 @@ set base_figures [figures]
 set slew_margin  10
 set cap_margin   10
 set setup_margin 0.05
-set hold_margin  0.03
+set hold_margin  0.05
 
 # Cell limits
 proc liberty_limits {liberty} {
@@ -407,6 +413,13 @@ for {set round 1} {$round <= $rounds && $changed} {incr round} {
         repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
     }
 
+    # Hold on routed parasitics. A stage 3 line-buffer input that the first
+    # repair had estimated at +0.03 ns came back from routing at -0.098 ns
+    # at the slow corner (r15).
+    if {[worst_hold] < 0} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    }
+
     if {![changed_cells $before]} {
         unlock_cells
         global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco.rpt
@@ -426,10 +439,18 @@ extract_routed
 report_stage_timing "ECO"
 count_violations
 
-# The result is kept only if it is no worse than the routed base at either
-# corner, on setup and hold below zero and on the count of slew and load
-# misses. Otherwise the routed base passes on unchanged, and sign-off reads
-# its misses.
+# The result is kept if it misses fewer of the figures below (setup and
+# hold at each corner below zero, any slew or load miss) than the routed
+# base, or as many with none of them worse. Otherwise the routed base passes
+# on unchanged, and sign-off reads its misses.
+proc misses {figures} {
+    set count 0
+    dict for {figure value} $figures {
+        if {$figure eq "electrical" ? $value > 0 : $value < 0} { incr count }
+    }
+    return $count
+}
+
 set final_figures [figures]
 puts [format "  %-12s %12s %12s" figure "routed base" ECO]
 set losses {}
@@ -443,7 +464,10 @@ dict for {figure base} $base_figures {
         if {$final < min($base, 0.0) - 1e-12} { lappend losses $figure }
     }
 }
-if {[llength $losses]} {
+set base_misses  [misses $base_figures]
+set final_misses [misses $final_figures]
+puts "Figures missed: routed base $base_misses, ECO $final_misses"
+if {$final_misses > $base_misses || ($final_misses == $base_misses && [llength $losses])} {
     puts "WARNING: the ECO result is worse than the routed base ([join $losses {, }]), which passes on unchanged"
     file copy -force $build_dir/detailed_route.odb $build_dir/eco.odb
     exit
