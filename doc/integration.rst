@@ -49,25 +49,25 @@ clock generator must keep the two in phase at the block's pins within the
 insertion-delay difference that the block's timing views state.
 
 The table below gives the insertion delay of the base revision as built in
-run r12 at the freeze outline, at the slow and fast corners, as
+run r16 (the signed-off build), at the slow and fast corners, as
 ``make clock-report`` measures it with each corner's hand-off SPEF in the
 functional mode. Each arrival is the latency from the clock port to a clock
-pin, midway between its early and late arrival. The final revision's figures
-come from ``make clock-report BUILD=build/final`` on its release build.
+pin, midway between its early and late arrival. The final revision has no
+routed build yet.
 
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4742)    2.060 ns  3.149 ns   4.034 ns  0.862 ns  1.304 ns   1.647 ns
-``clk`` SRAM pins (24)      2.379 ns  2.695 ns   3.766 ns  0.987 ns  1.120 ns   1.538 ns
-``axi_clk`` registers (63)  2.848 ns  2.998 ns   3.763 ns  1.188 ns  1.245 ns   1.528 ns
+``clk`` registers (4742)    2.668 ns  2.848 ns   3.201 ns  1.171 ns  1.269 ns   1.454 ns
+``clk`` SRAM pins (24)      2.430 ns  2.689 ns   3.001 ns  1.071 ns  1.187 ns   1.363 ns
+``axi_clk`` registers (63)  2.678 ns  2.806 ns   2.862 ns  1.137 ns  1.178 ns   1.199 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
 No SRAM is clocked by ``axi_clk``. The skew between the earliest and the
-latest register is 1.974 ns (slow) and 0.785 ns (fast) on ``clk``; it is
-still open (README). The mean arrival at the registers of ``clk`` is
-0.151 ns (slow) and 0.059 ns (fast) later than that of ``axi_clk``. Hold
-repair placed 1,920 hold cells (``hold*``) with 31,398 um2 of cell area.
+latest register is 0.533 ns (slow) and 0.284 ns (fast) on ``clk``. The mean
+arrival at the registers of ``clk`` is 0.042 ns (slow) and 0.090 ns (fast)
+later than that of ``axi_clk``. Hold repair placed 1,453 hold cells
+(``hold*``) with 23,725 um2 of cell area.
 
 Both resets are active low and may change at any time. Each is synchronized
 inside the block. The minimum pulse lengths and the waits after release are
@@ -80,7 +80,10 @@ The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and
 ``VSS``. The chip's grid connects to them from TopMetal2, which the block
 leaves empty. The static IR-drop limit is 3% for each rail, and the drop
 inside the block is part of the chip's budget, since the drops of the levels
-add.
+add. Sign-off read 0.11% on ``VDD`` and 0.08% on ``VSS`` in run r16, with
+the block's own pins as ideal feeds and the power of the sustained workload
+at the typical corner (144.3 mW), so the figure is an estimate of the block's
+share only.
 
 5 Test
 ======
@@ -95,9 +98,10 @@ tied off inside the block.
 ================
 
 ``make handoff`` writes the views of a build from its final database. The
-base revision's views are in ``build/flow/handoff/``, and the final
-revision's, built with ``BUILD=build/final``, will be in
-``build/final/handoff/``. Both folders hold the files listed in the table
+base revision's views are in ``build/flow/handoff/`` and were written from
+run r16's signed-off build. The final revision's, built with
+``BUILD=build/final``, go to ``build/final/handoff/`` once that revision is
+routed. Both folders hold the files listed in the table
 below.
 
 =========================  ==========================================================  ==========================
@@ -161,3 +165,22 @@ nearest the mean clock arrival of the routed trees at all three corners.
 The LEF leaves TopMetal2 free over the block, because the chip's grid reaches
 the TopMetal1 supply pins from it, and leaves the keep-out square
 unobstructed for the monitor.
+
+7 Weaknesses
+============
+
+The items below stand in the delivered base revision.
+
+===================================  =====================================================================
+Item                                 Effect for integration
+===================================  =====================================================================
+Final revision not signed off        its routing did not converge in the corner of ``lt0`` and the spine
+                                     (run r16), so only the base's views are delivered
+Stage 2's placement region           67.3% with the final revision's share against 65%, so the final
+                                     revision's own reading decides its margin
+Clock balance before routing         routed skew 0.533 ns against 0.33 ns estimated; the port registers
+                                     lie within 0.272 ns of the mean, inside the 0.5 ns window
+IR drop                              computed with ideal feeds at the block's pins; the chip's grid adds
+                                     its own drop
+===================================  =====================================================================
+

@@ -164,6 +164,26 @@ stage does not give.
      - 93 over line buffers; final revision 11 elsewhere (19 tracks)
      - 0
      - 583,052
+   * - r15
+     - ``243d967``
+     - sign-off (FAIL: hold, electrical); final revision: detailed route (stopped)
+     - 2,075 x 1,445 die
+     - +0.154
+     - 0
+     - -0.089
+     - 93 over line buffers; final revision 11 elsewhere (19 tracks)
+     - 0
+     - 582,867
+   * - r16
+     - ``0938b1f``
+     - base signed off (record, then release); final revision: detailed route (not converged)
+     - 2,075 x 1,445 die
+     - +0.154
+     - 0
+     - +0.052
+     - 93 over line buffers; final revision 11 elsewhere (19 tracks)
+     - 0; final revision 71
+     - 583,689
 
 Records:
 
@@ -177,3 +197,4 @@ Records:
 * ``r09_r11_recut.rst``: re-cut grid at the freeze outline, three attempts
 * ``r12_r13_signoff.rst``: ``make signoff`` at the freeze outline
 * ``r14_clock_tree.rst``: clock tree restructure, final revision's route
+* ``r15_r16_signoff.rst``: ``make signoff`` of both revisions, base signed off
