@@ -174,8 +174,8 @@ The items below stand in the delivered base revision.
 ===================================  =====================================================================
 Item                                 Effect for integration
 ===================================  =====================================================================
-Final revision not signed off        its routing did not converge in the corner of ``lt0`` and the spine
-                                     (run r16), so only the base's views are delivered
+Final revision not signed off        its routing is slow to converge in the corner of ``lt0`` and the spine,
+                                     and run r16 ended before it, so only the base's views are delivered
 Stage 2's placement region           67.3% with the final revision's share against 65%, so the final
                                      revision's own reading decides its margin
 Clock balance before routing         routed skew 0.533 ns against 0.33 ns estimated; the port registers

@@ -104,10 +104,11 @@ build.
 The final revision's first detailed-route pass ended with no violation. Its
 first antenna round put 216 nets' diodes in place, and the router then held
 at 71 violations, 59 of them within 50 um of (1,225, 758) um, the corner of
-``lt0`` and the spine where global routing had left its overflow. Each
-further iteration ran on one thread for about five minutes without a gain,
-and the run was not waited for. That corner needs room in the final
-revision's placement before it can be routed and signed off.
+``lt0`` and the spine where global routing had left its overflow. Each of the
+following iterations worked on that corner alone, on one thread, for up to
+five minutes, and the round ended with no violation after about 65 minutes of
+the stage. The run was stopped in the second antenna round (20 nets), so the
+final revision has no routed database from r16.
 
 4 Release
 =========

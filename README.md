@@ -27,14 +27,15 @@ reads 67.3% with the final revision's 7,600 um2 added, against 65%. Cells of
 stage 3, the output port and the tables spill into that channel, since
 placement has no fences. It stands in `signoff/pending` as a project row.
 
-The final revision is **not signed off**. In r16 its flow ran beside the
-base's from the base's floorplan. Global routing left 19 tracks of overflow
-at the corner of `lt0` and the spine (x 1,221 to 1,231 um, y 752 to 767 um) to
-the detailed router, which ended its first pass with no violation, but the
-antenna diodes of the first antenna round landed in the same corner, and the
-router was still at 71 violations there when this status was written. Its
-sign-off, hand-off views and recorded figures are therefore missing, and
-`signoff/pending` keeps its record row.
+The final revision is **not signed off** yet. In r16 its flow ran beside the
+base's from the base's floorplan at 6 threads. Global routing left 19 tracks
+of overflow at the corner of `lt0` and the spine (x 1,221 to 1,231 um, y 752
+to 767 um) to the detailed router, which ended its first pass with no
+violation. The first antenna round put diodes in the same corner, and the
+router needed about 20 mostly single-threaded iterations there (71 violations at
+their start, 59 of them in that corner) to end at none. The run was stopped in
+the second antenna round, so the revision has no routed database, sign-off,
+hand-off views or recorded figures yet, and `signoff/pending` says so.
 
 The clock trees were restructured for the re-cut floorplan (specification,
 section 8.1; `runs/r14_clock_tree.rst`): a buffer beside a clock gate with
