@@ -76,7 +76,7 @@ names one of the project's own scripts.
 | Field accepted | 129,600 cycles | 129,600 (`test=workload`) | yes |
 | Field period | 129,600 cycles | 129,600 (`test=workload`) | yes |
 | Outline | about 1.4 : 1, at most 3,000,000 um2 | 2,075.04 x 1,444.98 um, 1.436 : 1, 2,998,391 um2 | yes |
-| Utilization (plan's rule) | 51% at RTL freeze | 51.4% of the frozen cell area; 53.1% of r16's routed cells (`check_floorplan.tcl`) | yes |
+| Utilization (plan's rule) | 51% at RTL freeze | 51.4% of the frozen cell area; 53.0% of r16's routed cells (`check_floorplan.tcl`) | yes |
 | Stage regions | at most 65% with the final revision's share | 59.0 to 62.3%, stage 2 67.3% | no |
 | Keep-out 200 x 200 um | nothing inside | no shape (`check_keepout.py`) | yes |
 | Pins | vectors west, labels east, bus, clocks and scan north | as specified (`check_floorplan.tcl`) | yes |
