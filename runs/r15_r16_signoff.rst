@@ -106,9 +106,11 @@ first antenna round put 216 nets' diodes in place, and the router then held
 at 71 violations, 59 of them within 50 um of (1,225, 758) um, the corner of
 ``lt0`` and the spine where global routing had left its overflow. Each of the
 following iterations worked on that corner alone, on one thread, for up to
-five minutes, and the round ended with no violation after about 65 minutes of
-the stage. The run was stopped in the second antenna round (20 nets), so the
-final revision has no routed database from r16.
+five minutes, and the round ended with no violation after 19 iterations. The
+run was stopped once in the second antenna round and restarted with ``make
+final-signoff`` in the same clone, from the global-route database, whose
+inputs were unchanged; at the fixed 6 threads the stage repeated its first
+round exactly, and rounds 2 and 3 (20 and 2 nets) ended clean.
 
 4 Release
 =========
@@ -124,5 +126,60 @@ final revision has no routed database from r16.
     PASS  record       18 of 18 items passed
     SIGNOFF PASS mlseg: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The final revision's configuration was not run with ``--release``, since its
-build has no routed database.
+5 Final revision
+================
+
+The final revision's ECO stage started from setup -0.510 ns and 13 slew and
+load misses at the sign-off corners and ended with none::
+
+    figure        routed base          ECO
+    setup slow         -0.510        0.100
+    hold slow          -0.081        0.099
+    setup fast          2.971        2.968
+    hold fast          -0.029        0.029
+    electrical             13            0
+
+Its ``make final-signoff`` passed the layout checks, the comparison with the
+base's floorplan (keep-out, 14 macros and grid equal), its own stage regions
+(55.4 to 63.3%), the loop slack, the scan shift of its 8 chains and its
+four-state reset check, and sign-off ended in SIGNOFF OPEN with 30 checks
+passed, frozen ports, pins, pin order and outline among them, and only the
+record open, since ``runs/signoff.csv`` held no figure of it. A run with
+``--record`` wrote them, and ``signoff run signoff/mlseg_final.toml
+--release`` then gave SIGNOFF PASS (section 6).
+
+The drop's cost, from the two builds of this run, is given in the table
+below.
+
+=========================================  ===========  ==============
+Figure                                     Base         Final revision
+=========================================  ===========  ==============
+Cells after synthesis                      26,303       27,578
+Cells placed                               32,161       33,864
+Standard-cell area                         583,689 um2  607,135 um2
+Utilization by the plan's rule             53.1%        55.2%
+Decision loop, worst slack (slow)          5.069 ns     5.279 ns
+Setup, slow                                +0.154 ns    +0.100 ns
+Hold, fast                                 +0.052 ns    +0.029 ns
+``clk`` skew, slow                         0.533 ns     0.786 ns
+Hold cells                                 1,453        1,747
+Power (workload, typical)                  144.3 mW     145.5 mW
+=========================================  ===========  ==============
+
+``make handoff BUILD=build/final`` and ``make clock-report BUILD=build/final``
+wrote its views and clock figures from this build.
+
+6 Final revision release
+========================
+
+``signoff run signoff/mlseg_final.toml --release`` on r16's final build, at
+commit ``1ae6052``, passed every check with the release bars applied::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS mlseg_final: 31 passed; not applicable: rebuilt, levels, faults

@@ -176,13 +176,13 @@ stage does not give.
      - 582,867
    * - r16
      - ``0938b1f``
-     - base signed off (record, then release); final revision: detailed route (stopped)
+     - both revisions signed off (record, then release)
      - 2,075 x 1,445 die
      - +0.154
      - 0
      - +0.052
      - 93 over line buffers; final revision 11 elsewhere (19 tracks)
-     - 0; final revision 0 after its first antenna round
+     - 0 (both revisions)
      - 583,689
 
 Records:

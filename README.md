@@ -22,20 +22,27 @@ same build then ended in SIGNOFF PASS. The scan shift of the eight chains and
 the four-state reset check passed, as did the keep-out, routing-layer and
 TopMetal2 checks (`runs/r15_r16_signoff.rst`).
 
-The project's floorplan check fails on one row: stage 2's placement region
-reads 67.3% with the final revision's 7,600 um2 added, against 65%. Cells of
-stage 3, the output port and the tables spill into that channel, since
-placement has no fences. It stands in `signoff/pending` as a project row.
+The project's floorplan check of the base fails on one row: stage 2's
+placement region reads 67.3% with the final revision's 7,600 um2 added,
+against 65%. Cells of stage 3, the output port and the tables spill into
+that channel, since placement has no fences. The final revision's own
+reading of that region is 63.3%, which is the plan's measure, and the row
+stands in `signoff/pending` as a project row.
 
-The final revision is **not signed off** yet. In r16 its flow ran beside the
-base's from the base's floorplan at 6 threads. Global routing left 19 tracks
-of overflow at the corner of `lt0` and the spine (x 1,221 to 1,231 um, y 752
-to 767 um) to the detailed router, which ended its first pass with no
-violation. The first antenna round put diodes in the same corner, and the
-router needed about 20 mostly single-threaded iterations there (71 violations at
-their start, 59 of them in that corner) to end at none. The run was stopped in
-the second antenna round, so the revision has no routed database, sign-off,
-hand-off views or recorded figures yet, and `signoff/pending` says so.
+The final revision is **signed off** in the same outline, keep-out and pins.
+In r16 its flow ran beside the base's from the base's floorplan at 6 threads.
+Global routing left 19 tracks of overflow at the corner of `lt0` and the
+spine (x 1,221 to 1,231 um, y 752 to 767 um) to the detailed router, which
+cleared it, and its first antenna round needed about 20 mostly
+single-threaded iterations in that corner before it ended clean. The run was
+stopped there once and restarted from its global-route database, which
+repeats exactly at a fixed thread count, and its `make final-signoff` ended
+in SIGNOFF OPEN with 30 checks passed (frozen ports, pins, pin order and
+outline among them) and only the record open. `runs/signoff.csv` was
+recorded from that build (commit `1ae6052`), and `signoff run --release` on
+it then gave SIGNOFF PASS. Its own stage regions read 55.4 to 63.3%, its floorplan
+compares equal to the base's, and its scan shift and four-state reset check
+passed.
 
 The clock trees were restructured for the re-cut floorplan (specification,
 section 8.1; `runs/r14_clock_tree.rst`): a buffer beside a clock gate with
@@ -49,43 +56,41 @@ swapped layer numbering. The final RTL drop is the second revision, kept as
 patches in `eco/` (`make final-src`), with its own sign-off configuration
 (`signoff/mlseg_final.toml`). `mlseg` is the only level and is judged flat.
 
-The drop's cost, read from r16's synthesis reports and global-route stage
-(the final revision has no routed database yet): 27,592 cells after
-synthesis against 26,317 (+1,275), 603,727 um2 of standard cells at global
-route against 580,837 (+3.9%), so 54.9% against 52.8% of the free area by the
-plan's rule. The decision loop's worst slack at the slow corner on the same
-global-route databases, with wires estimated from placement, is 5.543 ns in
-the final revision against 5.230 ns in the base (`make loop-slack
-LOOP_STAGE=global_route`, an estimate).
+The drop's cost, from the same run (r16): 27,578 cells after synthesis
+against 26,303 (+1,275), 33,864 placed against 32,161, 607,135 um2 of
+standard cells against 583,689 (+4.0%), so 55.2% against 53.1% of the free
+area by the plan's rule, and the decision loop's worst slack at the slow
+corner 5.279 ns against 5.069 ns on the extracted final databases (`make
+loop-slack`).
 
 ## Targets and results
 
-The table below holds each target of the base against run r16 (`make
-signoff` from a clean clone of `0938b1f`), read by `signoff` unless a row
-names one of the project's own scripts.
+The table below holds each target against run r16 (`make signoff` from a
+clean clone of `0938b1f`), for the base and the final revision, read by
+`signoff` unless a row names one of the project's own scripts.
 
-| Target | Specification | Measured (r16) | Met |
-|---|---|---|---|
-| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.154 ns | yes |
-| Hold, all corners | 0 ns or better | +0.115 ns (slow), +0.078 ns (typical), +0.052 ns (fast) | yes |
-| Uncertainty | 260 ps setup, 50 ps hold | as specified in both SDC modes | yes |
-| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.50 ns; 8 chains of 600 flushed (`make scan-sim`) | yes |
-| Clock trees within | 200 ps of each other | 42 ps (mean arrival at registers, slow) | yes |
-| Port registers | within 0.5 ns of the mean arrival | 0.272 ns (`clk`), 0.128 ns (`axi_clk`), slow | yes |
-| Clock slew | 150 ps at typical | 121 ps | yes |
-| Field accepted | 129,600 cycles | 129,600 (`test=workload`) | yes |
-| Field period | 129,600 cycles | 129,600 (`test=workload`) | yes |
-| Outline | about 1.4 : 1, at most 3,000,000 um2 | 2,075.04 x 1,444.98 um, 1.436 : 1, 2,998,391 um2 | yes |
-| Utilization (plan's rule) | 51% at RTL freeze | 51.4% of the frozen cell area; 53.0% of r16's routed cells (`check_floorplan.tcl`) | yes |
-| Stage regions | at most 65% with the final revision's share | 59.0 to 62.3%, stage 2 67.3% | no |
-| Keep-out 200 x 200 um | nothing inside | no shape (`check_keepout.py`) | yes |
-| Pins | vectors west, labels east, bus, clocks and scan north | as specified (`check_floorplan.tcl`) | yes |
-| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | Metal2 to Metal5; TopMetal2 empty (`check_topmetal2.py`) | yes |
-| Static IR drop | 3% per rail | 0.11% (block pins as feeds, estimate) | yes |
-| DRC, LVS | clean | 0 markers; LVS matches | yes |
-| Cells | about 29,000 | 32,161 placed, 26,303 after synthesis | near |
-| SRAM macros | 14 | 14 | yes |
-| Power (workload, typical) | none | 144.3 mW, 91.0 mW in macros, 22.9 mW in the clock | -- |
+| Target | Specification | Base (r16) | Final revision (r16) | Met |
+|---|---|---|---|---|
+| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.154 ns | +0.100 ns | yes |
+| Hold, all corners | 0 ns or better | +0.115 / +0.078 / +0.052 ns | +0.099 / +0.095 / +0.029 ns | yes |
+| Uncertainty | 260 ps setup, 50 ps hold | as specified in both SDC modes | same | yes |
+| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.50 ns; 8 chains flushed | +18.39 ns; 8 chains flushed | yes |
+| Clock trees within | 200 ps of each other | 42 ps (slow) | 75 ps (slow) | yes |
+| Port registers | within 0.5 ns of the mean arrival | 0.272 / 0.128 ns (`clk` / `axi_clk`) | 0.279 / 0.097 ns | yes |
+| Clock slew | 150 ps at typical | 121 ps | 74 ps | yes |
+| Field accepted | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
+| Field period | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
+| Outline | about 1.4 : 1, at most 3,000,000 um2 | 2,075.04 x 1,444.98 um, 1.436 : 1, 2,998,391 um2 | same, frozen | yes |
+| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 53.0% routed (`check_floorplan.tcl`) | 55.2% | yes |
+| Stage regions | at most 65% in the final revision | 59.0 to 62.3%, stage 2 67.3% with the final revision's share | 55.4 to 63.3% (`make final-regions`) | yes |
+| Keep-out 200 x 200 um | nothing inside | no shape (`check_keepout.py`) | no shape | yes |
+| Pins | vectors west, labels east, bus, clocks and scan north | as specified (`check_floorplan.tcl`) | frozen, 0 changes | yes |
+| Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | Metal2 to Metal5; TopMetal2 empty | same | yes |
+| Static IR drop | 3% per rail | 0.11% (block pins as feeds, estimate) | 0.11% (estimate) | yes |
+| DRC, LVS | clean | 0 markers; LVS matches | 0 markers; LVS matches | yes |
+| Cells | about 29,000 | 32,161 placed, 26,303 after synthesis | 33,864 placed, 27,578 after synthesis | near |
+| SRAM macros | 14 | 14 | 14 | yes |
+| Power (workload, typical) | none | 144.3 mW, 91.0 mW in macros | 145.5 mW, 91.0 mW in macros | -- |
 
 ## Known weaknesses
 
@@ -99,9 +104,9 @@ The items below were found by the mutant runs, a review or reasoning.
 | Mutant: `u_stats.event_head[0]` stuck at 1 in `pass_last` | every pass then also copies the later region rows, which the later passes write again with the same entries before the next field reads them |
 | Revision 2: a region beyond `DIST_MAX` | unreliable blocks never enter the statistics, so such a region never learns its motion; software keeps the limit at 4,095 until the table has settled (specification, section 5.1) |
 | Global router and turned line buffers | its overflow over those macros is counted apart, and its detours for rerouted nets lengthen them (r13's ECO); the ECO stage now sizes before it buffers |
-| Final revision's corner at `lt0` and the spine | global route leaves 19 tracks of overflow there to the detailed router (allowance of 24 tracks), and the antenna diodes then crowd it (r16) |
-| Stage 2's placement region | 67.3% with the final revision's share, because other units' cells fill its channel (r16) |
-| Clock balance on placement estimates | the delay cells are set before routing; routed skew was 0.533 ns against 0.33 ns estimated (r16) |
+| Final revision's corner at `lt0` and the spine | global route leaves 19 tracks of overflow there to the detailed router (allowance of 24 tracks), and the first antenna round then takes about 20 mostly single-threaded iterations there, about an hour of the run (r16) |
+| Stage 2's placement region | 67.3% on the base with the final revision's share, because other units' cells fill its channel; 63.3% in the final revision itself (r16) |
+| Clock balance on placement estimates | the delay cells are set before routing; routed skew was 0.533 ns against 0.33 ns estimated in the base, 0.786 ns in the final revision (r16) |
 
 ## Layout of the repository
 
