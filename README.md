@@ -12,6 +12,11 @@ the interpolator. It is one flat hardened block in IHP SG13G2 at 115 MHz, with
 
 ## Status
 
+Release 1.0 holds both revisions, each signed off with `signoff run
+--release` on the builds of run r16. The one open item is a row of the
+project's own floorplan check (stage 2's region on the base with the final
+revision's share), described below.
+
 The base revision is **signed off** at the outline fixed at RTL freeze, a die
 of 2,075.04 x 1,444.98 um (2,998,391 um2, 1.436 : 1). `make signoff` from a
 clean clone of commit `0938b1f` (run r16) built it from RTL to GDS with its
