@@ -154,8 +154,16 @@ proc attach_to_leaf {iterm origin} {
 # 0.7 ns late (r05). Each macro gets a leaf buffer of its own instead, beside
 # its pins and driven from the parent of the nearest leaf, so its pins see
 # the same depth of tree as the registers.
+# The macros are taken in database order. Sorting their object handles,
+# which carry memory addresses, numbered the leaf nets differently from one
+# run to the next (release 1.0), and the router then took another path.
+set sram_insts {}
+foreach entry $sram_clock_pins {
+    set inst [[lindex $entry 0] getInst]
+    if {$inst ni $sram_insts} { lappend sram_insts $inst }
+}
 set sram_buffers 0
-foreach inst [lsort -unique [lmap entry $sram_clock_pins { [lindex $entry 0] getInst }]] {
+foreach inst $sram_insts {
     set pins {}
     foreach entry $sram_clock_pins {
         if {[[lindex $entry 0] getInst] eq $inst} {
