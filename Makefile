@@ -9,7 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build/flow
 LOGS      := $(BUILD)/logs
 
-# Runs repeat exactly only at one thread count, so it is fixed per build.
+# Builds are compared stage by stage at one thread count, so it is fixed
+# per build.
 THREADS   ?= 8
 OPENROAD := FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) openroad -threads $(THREADS) -no_splash -exit
 
@@ -23,7 +24,7 @@ SDC      := constraints/mlseg_func.sdc constraints/mlseg_shift.sdc constraints/m
 SETTINGS := flow/settings.tcl
 
 .PHONY: synth floorplan scan pdn global_place stitch place cts global_route detailed_route route eco \
-        final gds gds-check gds-check-demo picture flow report check-constraints \
+        final gds gds-check gds-check-demo picture flow report check-constraints acceptance-demo stage-record \
         check-floorplan check-floorplan-demo ci-flow clean-flow
 
 # --------------------------------------------------------------------------
@@ -85,14 +86,27 @@ global_route: cts
 	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_route.tcl)
 
 detailed_route: global_route
-	$(call stage,detailed_route,$(BUILD)/global_route.odb flow/detailed_route.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/detailed_route.tcl)
+	$(call stage,detailed_route,$(BUILD)/global_route.odb flow/detailed_route.tcl flow/antenna.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/detailed_route.tcl)
 
 route: detailed_route
 
 # The ECO stage passes the routed design on unchanged when it has nothing to
 # repair.
 eco: route
-	$(call stage,eco,$(BUILD)/detailed_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/detailed_route.odb flow/eco.tcl flow/extract.tcl flow/antenna.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/eco.tcl)
+
+# Shows that the antenna check and the ECO acceptance fail on the routed
+# design with one diode taken out.
+acceptance-demo: route
+	$(OPENROAD) flow/acceptance_demo.tcl > $(LOGS)/acceptance_demo.log 2>&1 || \
+	    { tail -20 $(LOGS)/acceptance_demo.log; echo "acceptance-demo: a check passed a fault"; exit 1; }
+	@sed -n '/^Diode taken out/,$$p' $(LOGS)/acceptance_demo.log
+
+# Database sums and figures of every stage, for comparing builds
+stage-record:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/stage_record.py $(BUILD) > $(BUILD)/reports/stages.txt
+	@echo "stage-record: $(BUILD)/reports/stages.txt"
 
 # --------------------------------------------------------------------------
 # Final database and GDS
@@ -243,6 +257,8 @@ signoff: floorplan
 	    $(MAKE) --no-print-directory final-flow > $(LOGS)/final_flow.log 2>&1 & final_flow=$$!; \
 	fi; \
 	$(MAKE) --no-print-directory flow || status=1; \
+	$(MAKE) --no-print-directory stage-record || status=1; \
+	$(MAKE) --no-print-directory acceptance-demo || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \

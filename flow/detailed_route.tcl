@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/settings.tcl
+source flow/antenna.tcl
 read_stage global_route
 set ::clock_tree_built 1
 read_constraints
@@ -30,17 +31,11 @@ detailed_route {*}$route_arguments
 # --------------------------------------------------------------------------
 
 # Each round reroutes the nets that got a diode. The global-route stage
-# leaves every antenna to these rounds (about 250 nets in r12), so there are
-# five.
-set antenna_rounds 5
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set violations [check_antennas]
-    puts "Antenna round $round: $violations violating nets"
-    if {!$violations} break
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_arguments
-}
-check_antennas -report_file $report_dir/route_antennas.rpt
+# leaves every antenna to these rounds (about 210 nets in r16), so there are
+# five. A rebuild of release 1.0 still had one net over the limit after the
+# fifth, so what they leave gets split buffers, and the stage stops if any
+# violation remains.
+close_antennas 5 $route_arguments $report_dir/route_antennas.rpt
 
 if {![design_is_routed]} { error "unrouted nets remain" }
 

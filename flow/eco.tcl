@@ -3,6 +3,8 @@
 # ==========================================================================
 
 source flow/settings.tcl
+source flow/antenna.tcl
+source flow/acceptance.tcl
 read_stage detailed_route
 set ::clock_tree_built 1
 read_constraints
@@ -12,6 +14,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set report_dir $build_dir/reports
+set antenna_report $report_dir/eco_antennas.rpt
 
 # --------------------------------------------------------------------------
 # Parasitics
@@ -50,69 +53,6 @@ report_stage_timing "detailed route, sign-off corners"
 # Violations
 # --------------------------------------------------------------------------
 
-# Fanout counts the loads that switch, so antenna diodes stay out of it,
-# as in the sign-off's electrical check.
-proc fanout_violations {} {
-    set count 0
-    foreach net [$::block getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] &&
-                ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
-        }
-        if {$loads > 8} { incr count }
-    }
-    return $count
-}
-
-proc electrical_violations {} {
-    sta::with_output_to_variable checks {
-        report_check_types -max_slew -max_capacitance -violators
-    }
-    return [regexp -all {\(VIOLATED\)} $checks]
-}
-
-proc worst_setup {} {
-    tcl::mathfunc::min {*}[lmap corner $::flow_corners {
-        sta::worst_slack_scene [sta::find_scene $corner] max
-    }]
-}
-
-proc worst_hold {} {
-    tcl::mathfunc::min {*}[lmap corner $::flow_corners {
-        sta::worst_slack_scene [sta::find_scene $corner] min
-    }]
-}
-
-proc count_violations {} {
-    set setup 0
-    set hold  0
-    foreach corner $::flow_corners {
-        set scene [sta::find_scene $corner]
-        if {[sta::worst_slack_scene $scene max] < 0} { incr setup }
-        if {[sta::worst_slack_scene $scene min] < 0} { incr hold }
-    }
-    set electrical [electrical_violations]
-    set fanout     [fanout_violations]
-    set antennas   [check_antennas]
-    puts "Violations: setup at $setup corner(s), hold at $hold corner(s),\
-        $electrical slew or capacitance, $fanout fanout, $antennas antenna net(s)"
-    return [expr {$setup + $hold + $electrical + $fanout + $antennas}]
-}
-
-# Figures for the final comparison
-proc figures {} {
-    set result {}
-    foreach corner $::flow_corners {
-        set scene [sta::find_scene $corner]
-        dict set result "setup $corner" [sta::worst_slack_scene $scene max]
-        dict set result "hold $corner"  [sta::worst_slack_scene $scene min]
-    }
-    dict set result electrical [electrical_violations]
-    return $result
-}
-
 count_violations
 set base_figures [figures]
 
@@ -121,11 +61,13 @@ set base_figures [figures]
 # --------------------------------------------------------------------------
 
 # The parasitics carry the sign-off corners, so the margins cover only what
-# routing adds to the nets that repair changes.
+# routing adds to the nets that repair changes. Hold repair aims 10 ps above
+# the margin that the stage must end with (hold_required), because routing
+# the hold cells takes some of it back.
 set slew_margin  10
 set cap_margin   10
 set setup_margin 0.05
-set hold_margin  0.05
+set hold_margin  0.06
 
 # Cell limits
 proc liberty_limits {liberty} {
@@ -336,12 +278,7 @@ proc route_changes {before} {
     set route_arguments [list -output_drc $::report_dir/eco_drc.rpt -verbose 1]
     detailed_route {*}$route_arguments
 
-    set antenna_rounds 3
-    for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-        repair_antennas sg13g2_antennanp -iterations 1
-        detailed_route {*}$route_arguments
-    }
-    check_antennas -report_file $::report_dir/eco_antennas.rpt
+    close_antennas 3 $route_arguments $::antenna_report
     if {![design_is_routed]} { error "unrouted nets remain" }
     return [dict size $touched]
 }
@@ -372,12 +309,16 @@ repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -verbose
 if {[worst_setup] < 0} {
     repair_timing -setup -setup_margin $setup_margin -verbose
 }
+
+# Strong buffers on weak drivers speed up their loads, so they come before
+# hold repair. In r16 one came after it and took 21 ps of hold margin from
+# a stage-to-stage path.
+buffer_weak_drivers
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # Hold cells drive their loads with slow edges, and an SRAM data pin behind
 # one saw 0.85 ns of slew (r06), so slew and load are repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-buffer_weak_drivers
 
 # Placement and routing
 release_resized $before
@@ -392,8 +333,8 @@ set changed [route_changes $before]
 
 # Nets that repair changed carry estimates until they are routed, and one
 # came out at 371 fF (r08), so each round checks the routed design again,
-# for up to two rounds.
-set rounds 2
+# for up to three rounds.
+set rounds 3
 for {set round 1} {$round <= $rounds && $changed} {incr round} {
     extract_routed
     report_stage_timing "ECO round $round"
@@ -416,7 +357,7 @@ for {set round 1} {$round <= $rounds && $changed} {incr round} {
     # Hold on routed parasitics. A stage 3 line-buffer input that the first
     # repair had estimated at +0.03 ns came back from routing at -0.098 ns
     # at the slow corner (r15).
-    if {[worst_hold] < 0} {
+    if {[sta::time_sta_ui [worst_hold]] < $hold_required} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
     }
 
@@ -439,38 +380,22 @@ extract_routed
 report_stage_timing "ECO"
 count_violations
 
-# The result is kept if it misses fewer of the figures below (setup and
-# hold at each corner below zero, any slew or load miss) than the routed
-# base, or as many with none of them worse. Otherwise the routed base passes
-# on unchanged, and sign-off reads its misses.
-proc misses {figures} {
-    set count 0
-    dict for {figure value} $figures {
-        if {$figure eq "electrical" ? $value > 0 : $value < 0} { incr count }
-    }
-    return $count
-}
-
+# The stage ends clean or stops (flow/acceptance.tcl).
 set final_figures [figures]
 puts [format "  %-12s %12s %12s" figure "routed base" ECO]
-set losses {}
 dict for {figure base} $base_figures {
     set final [dict get $final_figures $figure]
-    if {$figure eq "electrical"} {
-        puts [format "  %-12s %12d %12d" $figure $base $final]
-        if {$final > $base} { lappend losses $figure }
-    } else {
+    if {[string match "setup *" $figure] || [string match "hold *" $figure]} {
         puts [format "  %-12s %12.3f %12.3f" $figure [sta::time_sta_ui $base] [sta::time_sta_ui $final]]
-        if {$final < min($base, 0.0) - 1e-12} { lappend losses $figure }
+    } else {
+        puts [format "  %-12s %12d %12d" $figure $base $final]
     }
 }
 set base_misses  [misses $base_figures]
 set final_misses [misses $final_figures]
-puts "Figures missed: routed base $base_misses, ECO $final_misses"
-if {$final_misses > $base_misses || ($final_misses == $base_misses && [llength $losses])} {
-    puts "WARNING: the ECO result is worse than the routed base ([join $losses {, }]), which passes on unchanged"
-    file copy -force $build_dir/detailed_route.odb $build_dir/eco.odb
-    exit
+puts "Figures missed: routed base [llength $base_misses], ECO [llength $final_misses]"
+if {[llength $final_misses]} {
+    error "the ECO result misses [join $final_misses {, }] (hold required $hold_required ns)"
 }
 
 report_cell_kinds

@@ -18,8 +18,8 @@ FINAL_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(F
 # Stages of the final revision run in a make of their own on its build
 # folder. The base's floorplan target is marked old there, so that only
 # flow/floorplan_final.tcl writes the final revision's floorplan.
-# Its stages always run at FINAL_THREADS, so that they repeat exactly while
-# the base's own stages run beside them.
+# Its stages always run at FINAL_THREADS, whatever the base's own stages
+# beside them use, so that two builds can be compared stage by stage.
 FINAL_THREADS ?= 6
 FINAL_MAKE := $(MAKE) --no-print-directory BUILD=$(FINAL_BUILD) BASE_BUILD=$(BASE_BUILD) FINAL_SHARE=0 \
               THREADS=$(FINAL_THREADS)
@@ -232,6 +232,8 @@ FINAL_SIGNOFF_BUILD := build/signoff/mlseg_final
 final-signoff: final-flow
 	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) final
 	@status=0; \
+	$(FINAL_MAKE) stage-record || status=1; \
+	$(FINAL_RUN) acceptance-demo || status=1; \
 	$(MAKE) --no-print-directory final-layout-checks || status=1; \
 	$(MAKE) --no-print-directory final-check-floorplan COMPARE_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory final-regions REGION_STAGE=final || status=1; \
