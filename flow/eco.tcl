@@ -214,10 +214,18 @@ proc buffer_weak_drivers {} {
 
 # Cells that exist now keep their places, so only new and resized cells move
 # and only their nets are routed again.
+proc cell_state {inst} {
+    set nets [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        expr {$net eq "NULL" ? "" : [$net getName]}
+    }]
+    list [$inst getLocation] [[$inst getMaster] getName] $nets
+}
+
 proc lock_cells {} {
     set before {}
     foreach inst [$::block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+        dict set before [$inst getName] [cell_state $inst]
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
     return $before
@@ -229,14 +237,23 @@ proc unlock_cells {} {
     }
 }
 
+# Cells that are new, moved, resized, connected to other nets or removed,
+# each with the nets that it had and has
 proc changed_cells {before} {
-    set count 0
+    set changed {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] ||
-            [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} { incr count }
+        set state [cell_state $inst]
+        if {![dict exists $before $name]} {
+            dict set changed $name [lindex $state 2]
+        } elseif {[dict get $before $name] ne $state} {
+            dict set changed $name [concat [lindex [dict get $before $name] 2] [lindex $state 2]]
+        }
     }
-    return $count
+    dict for {name state} $before {
+        if {[$::block findInst $name] eq "NULL"} { dict set changed $name [lindex $state 2] }
+    }
+    return $changed
 }
 
 # A resized cell keeps its lock, and a wider one then overlaps a neighbour
@@ -251,17 +268,18 @@ proc release_resized {before} {
     }
 }
 
-# Nets of new, moved or resized cells lose their wires and are routed
-# again. Returns the number of such nets.
+# Nets of changed cells lose their wires and are routed again, and so is
+# any net left without a wire. In r18's final revision the last round
+# changed no cell that the old check saw, yet the final extraction read hold
+# 0.18 ns worse than the round before (-0.130 ns at the slow corner).
+# Returns the number of nets routed again.
 proc route_changes {before} {
     set touched {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] &&
-            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    dict for {name nets} [changed_cells $before] {
+        foreach net_name $nets {
+            if {$net_name eq ""} continue
+            set net [$::block findNet $net_name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net_name $net }
         }
     }
     unlock_cells
@@ -272,7 +290,12 @@ proc route_changes {before} {
 
     global_connect
     global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco.rpt
-    if {![dict size $touched]} { return 0 }
+    set unrouted [expr {![design_is_routed]}]
+    if {$unrouted} {
+        puts "Nets without a wire after incremental global routing:"
+        design_is_routed -verbose
+    }
+    if {![dict size $touched] && !$unrouted} { return 0 }
 
     set_routing
     set route_arguments [list -output_drc $::report_dir/eco_drc.rpt -verbose 1]
@@ -280,7 +303,7 @@ proc route_changes {before} {
 
     close_antennas 3 $route_arguments $::antenna_report
     if {![design_is_routed]} { error "unrouted nets remain" }
-    return [dict size $touched]
+    return [expr {max([dict size $touched], 1)}]
 }
 
 # --------------------------------------------------------------------------
@@ -333,8 +356,8 @@ set changed [route_changes $before]
 
 # Nets that repair changed carry estimates until they are routed, and one
 # came out at 371 fF (r08), so each round checks the routed design again,
-# for up to three rounds.
-set rounds 3
+# for up to four rounds.
+set rounds 4
 for {set round 1} {$round <= $rounds && $changed} {incr round} {
     extract_routed
     report_stage_timing "ECO round $round"
@@ -361,14 +384,11 @@ for {set round 1} {$round <= $rounds && $changed} {incr round} {
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
     }
 
-    if {![changed_cells $before]} {
-        unlock_cells
-        global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco.rpt
-        break
+    if {[dict size [changed_cells $before]]} {
+        release_resized $before
+        detailed_placement
+        check_placement -verbose
     }
-    release_resized $before
-    detailed_placement
-    check_placement -verbose
     set changed [route_changes $before]
 }
 
