@@ -238,7 +238,8 @@ proc unlock_cells {} {
 }
 
 # Cells that are new, moved, resized, connected to other nets or removed,
-# each with the nets that it had and has
+# each with the nets whose wires it changes: all of its nets, or for a cell
+# that only changed connections, the nets that it left or joined
 proc changed_cells {before} {
     set changed {}
     foreach inst [$::block getInsts] {
@@ -246,9 +247,19 @@ proc changed_cells {before} {
         set state [cell_state $inst]
         if {![dict exists $before $name]} {
             dict set changed $name [lindex $state 2]
-        } elseif {[dict get $before $name] ne $state} {
-            dict set changed $name [concat [lindex [dict get $before $name] 2] [lindex $state 2]]
+            continue
         }
+        set old [dict get $before $name]
+        if {$old eq $state} continue
+        if {[lrange $old 0 1] ne [lrange $state 0 1]} {
+            dict set changed $name [concat [lindex $old 2] [lindex $state 2]]
+            continue
+        }
+        set nets {}
+        foreach old_net [lindex $old 2] new_net [lindex $state 2] {
+            if {$old_net ne $new_net} { lappend nets $old_net $new_net }
+        }
+        dict set changed $name $nets
     }
     dict for {name state} $before {
         if {[$::block findInst $name] eq "NULL"} { dict set changed $name [lindex $state 2] }
@@ -268,10 +279,23 @@ proc release_resized {before} {
     }
 }
 
+# Signal nets of two pins or more without a wire, other than the given ones
+proc unrouted_nets {expected} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL" || [dict exists $expected [$net getName]]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
 # Nets of changed cells lose their wires and are routed again, and so is
-# any net left without a wire. In r18's final revision the last round
-# changed no cell that the old check saw, yet the final extraction read hold
-# 0.18 ns worse than the round before (-0.130 ns at the slow corner).
+# any other net left without a wire. Hold repair that keeps no cell can
+# still leave the nets it tried without their wires once incremental global
+# routing ends (two cascade_word nets in r18's final revision), and
+# extraction then read them as bare pins, hold -0.130 ns at the slow corner.
 # Returns the number of nets routed again.
 proc route_changes {before} {
     set touched {}
@@ -290,12 +314,12 @@ proc route_changes {before} {
 
     global_connect
     global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_eco.rpt
-    set unrouted [expr {![design_is_routed]}]
-    if {$unrouted} {
-        puts "Nets without a wire after incremental global routing:"
-        design_is_routed -verbose
+    set unrouted [unrouted_nets $touched]
+    if {[llength $unrouted]} {
+        puts "Nets without a wire that no changed cell explains: [llength $unrouted]"
+        foreach net [lrange $unrouted 0 19] { puts "  [$net getName]" }
     }
-    if {![dict size $touched] && !$unrouted} { return 0 }
+    if {![dict size $touched] && ![llength $unrouted]} { return 0 }
 
     set_routing
     set route_arguments [list -output_drc $::report_dir/eco_drc.rpt -verbose 1]
