@@ -208,6 +208,51 @@ proc buffer_weak_drivers {} {
     return [llength $weak]
 }
 
+# Hold pads
+# Repair judges a net that it has touched on estimated wires, and on r18's
+# final revision it took a line-buffer input from +0.047 ns to +0.061 ns
+# that way without keeping a cell, round after round. Endpoints below the
+# required margin on extracted parasitics, with their setup slack in ns, are
+# listed before repair, and each that repair left without a new cell in
+# front of it gets a delay cell at its pin.
+set pad_cell        sg13g2_dlygate4sd1_1
+set pad_setup_slack 1.0
+
+proc short_hold_endpoints {} {
+    set names {}
+    foreach end [find_timing_paths -path_delay min -slack_max $::hold_required \
+                     -group_path_count 10000 -endpoint_path_count 1] {
+        lappend names [get_full_name [$end pin]]
+    }
+    set endpoints {}
+    foreach name [lsort -unique $names] {
+        dict set endpoints $name [get_property [get_pins $name] slack_max]
+    }
+    return $endpoints
+}
+
+proc pad_hold_endpoints {endpoints before} {
+    set count 0
+    dict for {name setup} $endpoints {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set iterm  [sta::sta_to_db_pin $pin]
+        set net    [$iterm getNet]
+        set driver [cell_driver $net]
+        if {$driver ne "" && ![dict exists $before [[$driver getInst] getName]]} continue
+        if {$setup < $::pad_setup_slack} {
+            puts [format "  %-50s not padded, setup slack %.3f ns" $name $setup]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -load_pins $pin -buffer_cell $::pad_cell \
+            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+            -buffer_name hold_pad_ -net_name hold_pad_net_
+        incr count
+    }
+    puts "Hold endpoints padded: $count of [dict size $endpoints]"
+}
+
 # --------------------------------------------------------------------------
 # Placement and routing of changes
 # --------------------------------------------------------------------------
@@ -405,7 +450,9 @@ for {set round 1} {$round <= $rounds && $changed} {incr round} {
     # repair had estimated at +0.03 ns came back from routing at -0.098 ns
     # at the slow corner (r15).
     if {[sta::time_sta_ui [worst_hold]] < $hold_required} {
+        set short [short_hold_endpoints]
         repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+        pad_hold_endpoints $short $before
     }
 
     if {[dict size [changed_cells $before]]} {

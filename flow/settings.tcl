@@ -121,7 +121,7 @@ proc cell_kind {inst} {
     if {[string match sg13g2_*lgcp* $cell]}                { return clock-gate }
     if {[string match sg13g2_tie* $cell]}                  { return tie }
     if {[regexp {^(clkbuf|clkload|delaybuf|axi_clk_balance)} $name]} { return clock-buffer }
-    if {[regexp {^hold[0-9]} $name]}                       { return hold-buffer }
+    if {[regexp {^hold(_pad_)?[0-9]} $name]}              { return hold-buffer }
     if {[regexp {^(input|output|scan_in_buffer|scan_out_buffer)[0-9_]} $name]} { return port-buffer }
     if {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell]} { return repair-buffer }
     if {[string match sg13g2_inv* $cell]}                  { return inverter }
