@@ -49,7 +49,7 @@ clock generator must keep the two in phase at the block's pins within the
 insertion-delay difference that the block's timing views state.
 
 The table below gives the insertion delay of the base revision as built in
-run r16 (the signed-off build), at the slow and fast corners, as
+run r21 (the signed-off build), at the slow and fast corners, as
 ``make clock-report`` measures it with each corner's hand-off SPEF in the
 functional mode. Each arrival is the latency from the clock port to a clock
 pin, midway between its early and late arrival.
@@ -57,16 +57,16 @@ pin, midway between its early and late arrival.
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4742)    2.668 ns  2.848 ns   3.201 ns  1.171 ns  1.269 ns   1.454 ns
-``clk`` SRAM pins (24)      2.430 ns  2.689 ns   3.001 ns  1.071 ns  1.187 ns   1.363 ns
-``axi_clk`` registers (63)  2.678 ns  2.806 ns   2.862 ns  1.137 ns  1.178 ns   1.199 ns
+``clk`` registers (4742)    2.669 ns  2.840 ns   3.176 ns  1.177 ns  1.264 ns   1.439 ns
+``clk`` SRAM pins (24)      2.436 ns  2.691 ns   2.976 ns  1.076 ns  1.189 ns   1.347 ns
+``axi_clk`` registers (63)  2.684 ns  2.804 ns   2.863 ns  1.139 ns  1.178 ns   1.198 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
 No SRAM is clocked by ``axi_clk``. The skew between the earliest and the
-latest register is 0.533 ns (slow) and 0.284 ns (fast) on ``clk``. The mean
-arrival at the registers of ``clk`` is 0.042 ns (slow) and 0.090 ns (fast)
-later than that of ``axi_clk``. Hold repair placed 1,453 hold cells
-(``hold*``) with 23,725 um2 of cell area.
+latest register is 0.507 ns (slow) and 0.262 ns (fast) on ``clk``. The mean
+arrival at the registers of ``clk`` is 0.036 ns (slow) and 0.086 ns (fast)
+later than that of ``axi_clk``. Hold repair placed 1,478 hold cells
+(``hold*``) with 24,132 um2 of cell area.
 
 The final revision's trees, from the same run and script with
 ``BUILD=build/final``, are given in the next table.
@@ -74,14 +74,14 @@ The final revision's trees, from the same run and script with
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4852)    2.802 ns  3.019 ns   3.588 ns  1.220 ns  1.350 ns   1.680 ns
-``clk`` SRAM pins (24)      2.681 ns  2.893 ns   3.273 ns  1.178 ns  1.271 ns   1.477 ns
-``axi_clk`` registers (81)  2.846 ns  2.943 ns   3.013 ns  1.206 ns  1.244 ns   1.270 ns
+``clk`` registers (4852)    2.764 ns  2.995 ns   3.518 ns  1.197 ns  1.332 ns   1.622 ns
+``clk`` SRAM pins (24)      2.708 ns  2.875 ns   3.244 ns  1.178 ns  1.253 ns   1.455 ns
+``axi_clk`` registers (81)  2.843 ns  2.945 ns   3.033 ns  1.207 ns  1.244 ns   1.281 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
-Its ``clk`` skew is 0.786 ns (slow) and 0.459 ns (fast), ``clk`` arrives
-0.075 ns (slow) and 0.107 ns (fast) after ``axi_clk``, and hold repair placed
-1,747 hold cells with 28,535 um2 of cell area.
+Its ``clk`` skew is 0.754 ns (slow) and 0.425 ns (fast), ``clk`` arrives
+0.050 ns (slow) and 0.088 ns (fast) after ``axi_clk``, and hold repair placed
+1,815 hold cells with 29,624 um2 of cell area.
 
 Both resets are active low and may change at any time. Each is synchronized
 inside the block. The minimum pulse lengths and the waits after release are
@@ -94,7 +94,7 @@ The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and
 ``VSS``. The chip's grid connects to them from TopMetal2, which the block
 leaves empty. The static IR-drop limit is 3% for each rail, and the drop
 inside the block is part of the chip's budget, since the drops of the levels
-add. Sign-off read 0.11% on ``VDD`` and 0.08% on ``VSS`` in run r16, with
+add. Sign-off read 0.11% on ``VDD`` and 0.08% on ``VSS`` in run r21, with
 the block's own pins as ideal feeds and the power of the sustained workload
 at the typical corner (144.3 mW), so the figure is an estimate of the block's
 share only.
@@ -114,7 +114,7 @@ tied off inside the block.
 ``make handoff`` writes the views of a build from its final database. The
 base revision's views are in ``build/flow/handoff/`` and the final
 revision's, built with ``BUILD=build/final``, in ``build/final/handoff/``.
-Both sets were written from run r16's signed-off builds. Both folders hold the files listed in the table
+Both sets were written from run r21's signed-off builds. Both folders hold the files listed in the table
 below.
 
 =========================  ==========================================================  ==========================
@@ -187,12 +187,13 @@ The items below stand in the delivered base revision.
 ===================================  =====================================================================
 Item                                 Effect for integration
 ===================================  =====================================================================
-Final revision's routing time        its first antenna round takes about an hour in the corner of ``lt0``
-                                     and the spine, where global routing leaves 19 tracks of overflow
-Stage 2's placement region           67.3% on the base with the final revision's share against 65%; the
-                                     final revision itself reads 63.3%
-Clock balance before routing         routed skew 0.533 ns against 0.33 ns estimated; the port registers
-                                     lie within 0.272 ns of the mean, inside the 0.5 ns window
+Final revision's routing time        its route stage takes 46 minutes against the base's 25, in the corner
+                                     of ``lt0`` and the spine, where global routing leaves 16 tracks of
+                                     overflow
+Stage 2's placement region           67.4% on the base with the final revision's share against 65%; the
+                                     final revision itself reads 63.4%
+Clock balance before routing         routed skew 0.507 ns against 0.33 ns estimated; the port registers
+                                     lie within 0.258 ns of the mean, inside the 0.5 ns window
 IR drop                              computed with ideal feeds at the block's pins; the chip's grid adds
                                      its own drop
 ===================================  =====================================================================

@@ -184,6 +184,46 @@ stage does not give.
      - 93 over line buffers; final revision 11 elsewhere (19 tracks)
      - 0 (both revisions)
      - 583,689
+   * - r17
+     - ``f394210``
+     - rebuild of release 1.0, compared with r16 stage by stage; detailed route (stopped)
+     - 2,075 x 1,445 die
+     - +0.101 (global route)
+     - 0
+     - +0.029 (global route)
+     - 93 over line buffers
+     - --
+     - --
+   * - r18
+     - ``8bf5772``
+     - base: sign-off (FAIL: record only; PASS after ``--record``); final revision: ECO (stopped on hold)
+     - 2,075 x 1,445 die
+     - +0.089
+     - 0
+     - +0.061
+     - 93 over line buffers; final revision 11 elsewhere (16 tracks)
+     - 0
+     - 584,250
+   * - r19, r20
+     - ``4cc2662``, ``ae1d9ae``
+     - stopped before the ECO stage
+     - 2,075 x 1,445 die
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - r21
+     - ``5e4aa1c``
+     - both revisions signed off (record, then release): release 1.0.1
+     - 2,075 x 1,445 die
+     - +0.089
+     - 0
+     - +0.061
+     - 93 over line buffers; final revision 11 elsewhere (16 tracks)
+     - 0 (both revisions)
+     - 584,266
 
 Records:
 
@@ -198,3 +238,4 @@ Records:
 * ``r12_r13_signoff.rst``: ``make signoff`` at the freeze outline
 * ``r14_clock_tree.rst``: clock tree restructure, final revision's route
 * ``r15_r16_signoff.rst``: ``make signoff`` of both revisions, base signed off
+* ``r17_r21_release.rst``: rebuild of release 1.0, antenna and hold closure, release 1.0.1
