@@ -371,3 +371,4 @@ layout-checks: $(BUILD)/final.gds $(BUILD)/final.def
 
 include flow/handoff.mk
 include flow/final.mk
+include flow/picture.mk
