@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
 puts "Clock gate output buffers: $gate_buffers"
 
 # --------------------------------------------------------------------------
-# SRAM clock pins on register leaves
+# Register leaves
 # --------------------------------------------------------------------------
 
 # Net that a leaf's tree grows from: the clock port's net or a gate output.
@@ -149,57 +149,6 @@ proc attach_to_leaf {iterm origin} {
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_gap / double($::dbu)}]]
 }
 
-# An SRAM's clock pins sit mid-way along its pin edge, a few hundred microns
-# from the nearest leaf with room, and such a wire made its leaf's registers
-# 0.7 ns late (r05). Each macro gets a leaf buffer of its own instead, beside
-# its pins and driven from the parent of the nearest leaf, so its pins see
-# the same depth of tree as the registers.
-# The macros are taken in database order. Sorting their object handles,
-# which carry memory addresses, numbered the leaf nets differently from one
-# run to the next (release 1.0), and the router then took another path.
-set sram_insts {}
-foreach entry $sram_clock_pins {
-    set inst [[lindex $entry 0] getInst]
-    if {$inst ni $sram_insts} { lappend sram_insts $inst }
-}
-set sram_buffers 0
-foreach inst $sram_insts {
-    set pins {}
-    foreach entry $sram_clock_pins {
-        if {[[lindex $entry 0] getInst] eq $inst} {
-            lappend pins [lindex $entry 0]
-            set origin [lindex $entry 1]
-        }
-    }
-    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-    set best ""
-    foreach net [dict get $leaves [$origin getName]] {
-        set leaf_buffer [[driver_of $net] getInst]
-        set parent [[$leaf_buffer findITerm A] getNet]
-        if {[sink_count $parent] >= $max_fanout} continue
-        lassign [$leaf_buffer getLocation] x y
-        set gap [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $leaf_buffer
-            set best_gap $gap
-        }
-    }
-    if {$best eq ""} { error "no leaf parent of [$origin getName] has room for [$inst getName]" }
-
-    set parent [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$sram_buffers]
-    set net    [odb::dbNet_create $block clknet_sram_$sram_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $net
-    foreach iterm $pins { $iterm connect $net }
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    incr sram_buffers
-    puts [format "  %-44s on %-28s parent %6.1f um away" [$inst getName] [$net getName] \
-        [expr {$best_gap / double($dbu)}]]
-}
-puts "SRAM leaf buffers: $sram_buffers"
 
 # --------------------------------------------------------------------------
 # Registers on trunk nets
@@ -303,6 +252,304 @@ report_clock_figures
 balance_tree clkbuf_skew_ {estimate_parasitics -placement}
 global_connect
 estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# SRAM clock leaves
+# --------------------------------------------------------------------------
+
+# The SRAM views want about 1.0 ns of hold on the data and 0.85 ns on the
+# address at the slow corner, and accept either up to 0.9 ns after the
+# edge. On leaves level with the registers, 720 of release 1.0.1's 1,478 hold
+# cells sat on SRAM inputs, while the line-buffer reads were its closest
+# paths to the macros (0.49 ns). Each macro is therefore clocked ahead of the
+# registers' mean arrival by the lead below, from the net of its own tree
+# whose arrival fits best, through a buffer beside that net.
+set sram_lead        0.6
+set sram_leaf_delay  0.12
+set sram_window      0.15
+set sram_master      [[ord::get_db] findMaster sg13g2_buf_16]
+
+read_constraints
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+set sram_target   [expr {$register_mean - $sram_lead - $sram_leaf_delay}]
+puts [format "SRAM leaves: registers' mean %.3f ns, tap arrival %.3f ns at the slow corner" \
+    $register_mean $sram_target]
+
+proc output_arrival {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return 0.0 }
+    set inst [$driver getInst]
+    set pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $times { return [sta::time_sta_ui [dict get $corners slow]] }
+    error "no clock arrival at [$inst getName]"
+}
+
+proc nearest_pin {net x y} {
+    set best ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} continue
+        set gap [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $pin_x $pin_y] }
+    }
+    return $best
+}
+
+# Candidate taps of each origin: tree nets with room for one more load
+set taps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [sink_count $net] >= $max_fanout} continue
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && ![is_tree_buffer [$driver getInst]] && ![is_clock_gate [$driver getInst]]} continue
+    dict lappend taps [[tree_origin $net] getName] [list $net [output_arrival $net]]
+}
+
+# The macros are taken in database order. Sorting their object handles,
+# which carry memory addresses, numbered the leaf nets differently from one
+# run to the next (release 1.0), and the router then took another path.
+set sram_insts {}
+foreach entry $sram_clock_pins {
+    set inst [[lindex $entry 0] getInst]
+    if {$inst ni $sram_insts} { lappend sram_insts $inst }
+}
+set sram_buffers 0
+foreach inst $sram_insts {
+    set pins {}
+    foreach entry $sram_clock_pins {
+        if {[[lindex $entry 0] getInst] eq $inst} {
+            lappend pins [lindex $entry 0]
+            set origin [lindex $entry 1]
+        }
+    }
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+
+    # Nearest tap inside the window below the target, else the latest one
+    # before it
+    set best ""
+    set latest ""
+    foreach tap [dict get $taps [$origin getName]] {
+        lassign $tap net arrival
+        if {[sink_count $net] >= $max_fanout || $arrival > $sram_target} continue
+        lassign [nearest_pin $net $pin_x $pin_y] gap tap_x tap_y
+        if {$gap eq ""} continue
+        if {$arrival >= $sram_target - $sram_window && ($best eq "" || $gap < [lindex $best 1])} {
+            set best [list $net $gap $tap_x $tap_y $arrival]
+        }
+        if {$latest eq "" || $arrival > [lindex $latest 4]} { set latest [list $net $gap $tap_x $tap_y $arrival] }
+    }
+    if {$best eq ""} { set best $latest }
+    if {$best eq ""} { error "no tap of [$origin getName] for [$inst getName]" }
+    lassign $best parent gap tap_x tap_y arrival
+
+    set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_$sram_buffers]
+    set net    [odb::dbNet_create $block clknet_sram_$sram_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+    puts [format "  %-44s from %-36s %6.3f ns, %6.1f um away" [$inst getName] [$parent getName] \
+        $arrival [expr {$gap / double($dbu)}]]
+}
+puts "SRAM leaf buffers: $sram_buffers"
+global_connect
+
+# --------------------------------------------------------------------------
+# Scan order by clock leaf
+# --------------------------------------------------------------------------
+
+# Chains are stitched along a curve before the tree exists, and 2,580 of
+# release 1.0.1's 4,797 links joined flip-flops on different leaves. Shift
+# paths have no logic, so every link into a later leaf needed hold cells
+# (415 of 1,478). Each chain keeps its flip-flops, ports and lockup latch.
+# Its flip-flops are grouped by leaf, and the groups are visited nearest
+# first, with a penalty on a group that the clock reaches later than the
+# one before. A direct Q to D link, such as a synchronizer pair, stays one
+# unit.
+set scan_skew_allowance 0.04
+set scan_skew_penalty   5000.0
+
+proc pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $times { return [sta::time_sta_ui [dict get $corners slow]] }
+    return 0.0
+}
+
+proc scan_successor {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || ([string match scan_lockup_* [$inst getName]] && $pin eq "D")} { return $inst }
+        if {[string match scan_out_buffer_* [$inst getName]]} { return $inst }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[cell_kind $inst] eq "repair-buffer"} {
+            set next [scan_successor [[$inst findITerm X] getNet]]
+            if {$next ne ""} { return $next }
+        }
+    }
+    return ""
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y]
+}
+
+proc gap {a b} { return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}] }
+
+set scan_order {}
+set scan_fixed {}
+set moved_links 0
+for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chain} {
+    set head [$block findInst scan_in_buffer_$chain]
+    set head_net [[$head findITerm X] getNet]
+
+    # Chain as built
+    set flops {}
+    set tail ""
+    set next [scan_successor $head_net]
+    while {$next ne "" && ![string match scan_out_buffer_* [$next getName]]} {
+        if {[string match scan_lockup_* [$next getName]]} { set tail $next; break }
+        lappend flops $next
+        set next [scan_successor [[$next findITerm Q] getNet]]
+    }
+    if {$next eq ""} { error "scan chain $chain ends without its output" }
+
+    # The flip-flop ahead of a lockup latch clocks it and stays last
+    set fixed_last ""
+    if {$tail ne ""} { set fixed_last [lindex $flops end]; set flops [lrange $flops 0 end-1] }
+
+    set units {}
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set flop [lindex $flops $index]
+        set unit [list $flop]
+        while {$index + 1 < [llength $flops]} {
+            set follower [lindex $flops [expr {$index + 1}]]
+            if {[[$follower findITerm D] getNet] ne [[[lindex $unit end] findITerm Q] getNet]} break
+            lappend unit $follower
+            incr index
+        }
+        lappend units $unit
+    }
+
+    set groups {}
+    foreach unit $units {
+        dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set arrivals {}
+    dict for {leaf members} $groups {
+        dict set arrivals $leaf [pin_arrival [[lindex $members 0 0] findITerm CLK]]
+    }
+
+    # Groups nearest first, each entered at its nearest unit
+    set position [location $head]
+    set arrival  ""
+    set order {}
+    while {[dict size $groups]} {
+        set best ""
+        dict for {leaf members} $groups {
+            foreach unit $members {
+                set cost [gap $position [location [lindex $unit 0]]]
+                if {$arrival ne ""} {
+                    set late [expr {[dict get $arrivals $leaf] - $arrival - $scan_skew_allowance}]
+                    if {$late > 0} { set cost [expr {$cost + $late * $scan_skew_penalty * $dbu}] }
+                }
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $leaf] }
+            }
+        }
+        set leaf [lindex $best 1]
+        set members [dict get $groups $leaf]
+        dict unset groups $leaf
+        while {[llength $members]} {
+            set nearest 0
+            for {set index 1} {$index < [llength $members]} {incr index} {
+                if {[gap $position [location [lindex $members $index 0]]] <
+                    [gap $position [location [lindex $members $nearest 0]]]} { set nearest $index }
+            }
+            set unit [lindex $members $nearest]
+            set members [lreplace $members $nearest $nearest]
+            lappend order {*}$unit
+            set position [location [lindex $unit end]]
+        }
+        set arrival [dict get $arrivals $leaf]
+    }
+    if {$fixed_last ne ""} { lappend order $fixed_last }
+
+    # Stitch again
+    set previous $head_net
+    foreach flop $order {
+        set scan_input [$flop findITerm SCD]
+        if {[$scan_input getNet] ne $previous} {
+            $scan_input disconnect
+            $scan_input connect $previous
+            incr moved_links
+        }
+        set previous [[$flop findITerm Q] getNet]
+    }
+    if {$tail eq ""} {
+        set output [[$block findInst scan_out_buffer_$chain] findITerm A]
+        if {[$output getNet] ne $previous} {
+            $output disconnect
+            $output connect $previous
+        }
+    }
+    dict set scan_order $chain $order
+    dict set scan_fixed $chain $fixed_last
+    puts [format "Chain %d: %4d flip-flops in %3d leaf groups" $chain [llength $order] [llength [dict keys $arrivals]]]
+}
+puts "Scan links moved: $moved_links"
+
+# Repair buffers that drove only an old link are removed.
+set removed 1
+set dropped 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[cell_kind $inst] ne "repair-buffer"} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+        incr removed
+        incr dropped
+    }
+}
+puts "Repair buffers left without a load: $dropped removed"
+
+# The chain file keeps the rows behind the reordered part, the lockup latch
+# and the axi_clk flip-flops among them.
+set file [open $build_dir/scan_chains.tsv]
+set header [gets $file]
+set kept {}
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] chain position
+    if {$position >= [llength [dict get $scan_order $chain]] - ([dict get $scan_fixed $chain] ne "")} {
+        dict lappend kept $chain $line
+    }
+}
+close $file
+set file [open $build_dir/scan_chains.tsv.tmp w]
+puts $file $header
+dict for {chain order} $scan_order {
+    if {[dict get $scan_fixed $chain] ne ""} { set order [lrange $order 0 end-1] }
+    set position 0
+    foreach flop $order {
+        puts $file [join [list $chain $position [$flop getName] [[$flop getMaster] getName] clk] \t]
+        incr position
+    }
+    if {[dict exists $kept $chain]} { puts $file [join [dict get $kept $chain] \n] }
+}
+close $file
+file rename -force $build_dir/scan_chains.tsv.tmp $build_dir/scan_chains.tsv
 
 # Port budgets count from the built trees.
 read_constraints

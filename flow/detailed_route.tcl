@@ -56,5 +56,9 @@ write_spef $build_dir/detailed_route.spef
 foreach corner $flow_corners {
     read_spef -corner $corner $build_dir/detailed_route.spef
 }
+read_constraints
+foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/detailed_route.spef
+}
 report_clock_figures
 report_stage_timing "detailed route"

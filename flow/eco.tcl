@@ -6,8 +6,6 @@ source flow/settings.tcl
 source flow/antenna.tcl
 source flow/acceptance.tcl
 read_stage detailed_route
-set ::clock_tree_built 1
-read_constraints
 
 set_dont_use $dont_use_cells
 
@@ -47,6 +45,16 @@ proc extract_routed {} {
 # extracted parasitics then replace them on every routed net.
 estimate_parasitics -placement
 extract_and_read $build_dir/detailed_route.odb $build_dir/eco_base.spef
+
+# Constraints
+# The port budgets take their reference register from the clock arrivals
+# when the constraints are read. Read before the SPEF, they chose a register
+# 39 ps early on the routed tree, and lbl_ready read +0.129 ns against
+# +0.089 ns at sign-off. The SPEF is read again because a load set after the
+# first read is timed wrongly until then.
+set ::clock_tree_built 1
+read_constraints
+foreach corner $flow_corners { read_spef -corner $corner $build_dir/eco_base_$corner.spef }
 report_stage_timing "detailed route, sign-off corners"
 
 # --------------------------------------------------------------------------

@@ -41,6 +41,12 @@ pin_access
 global_route -congestion_report_file $congestion_report -congestion_iterations $congestion_iterations \
     -allow_congestion -verbose
 
+# Port budgets take their reference register from the arrivals at the time
+# the constraints are read, so they are read again on routed estimates. Read
+# on the clock stage's database alone, without wires, the reference came
+# 39 ps early on the routed tree (release 1.0.1, lbl_ready).
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 report_stage_timing "global route, before repair"
 
