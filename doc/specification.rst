@@ -498,15 +498,26 @@ and one on the statistics unit's enable. Every clock gate passes the clock
 when ``scan_en`` is high.
 
 The trees are built by the tool's tree builder and then shaped by the clock
-stage. A clock gate whose loads lie more than 25 um away drives a buffer
-beside it, every buffer that drives another tree cell is the strongest size,
-and each SRAM's clock pins take a leaf buffer of their own. Delay cells then
-balance the branches: each cell of the tree is compared with the 90th
-percentile of the register arrivals at the slow corner, and a delay cell goes
-in front of the highest cells whose registers all arrive more than 0.12 ns
-earlier. The same rule brings ``axi_clk`` to the arrival of ``clk``, and it
-keeps the port registers, which all sit on ungated branches, near the mean
-arrival that the port budgets count from.
+stage. The tree is legalized first, since the builder and its wire repair
+leave cells on the macros. A clock gate whose loads lie more than 25 um away
+then drives a buffer beside it, and every buffer that drives another tree
+cell is the strongest size. Delay cells balance the branches: each cell of
+the tree is compared with the 90th percentile of the register arrivals at the
+slow corner, and a delay cell goes in front of the highest cells whose
+registers all arrive more than 0.12 ns earlier. The same rule brings
+``axi_clk`` to the arrival of ``clk``, and it keeps the port registers, which
+all sit on ungated branches, near the mean arrival that the port budgets
+count from. The tree is then locked in place.
+
+The SRAMs are clocked ahead of the registers. Their views want about 1.0 ns
+of hold on data and address inputs at the slow corner and accept the data up
+to 0.9 ns after the clock edge, so each macro's clock pins take a leaf buffer
+that is fed from the net of the macro's own tree whose arrival lies closest
+to 0.6 ns before the registers' mean. The read paths gain the same time.
+
+The scan chains are stitched again once the tree exists. Each chain keeps
+its flip-flops, its ports and its lockup latch, and its flip-flops are
+ordered leaf by leaf, so that most shift paths stay within one leaf.
 
 8.2 Resets
 ----------
@@ -604,7 +615,7 @@ Path                          Budget                                 Plan
 Line-buffer read              6.56 to 6.70 ns of 8.695 ns,           data straight into a register beside the pins
                               about 1.2 ns left
 Table and statistics reads    5.15 to 5.57 ns, about 2.5 ns left     same
-SRAM input hold               0.85 ns address, 1.03 ns data (slow);  about two hold cells on each timed input
+SRAM input hold               0.85 ns address, 1.03 ns data (slow);  macro clock 0.6 ns ahead of the registers
                               0.34 and 0.40 ns (fast)
 Vector input                  3.5 ns outside, 4.9 ns inside          skid buffer within 100 um of the west pins
 Label output                  3.9 ns outside, 4.5 ns inside          output FIFO register drives the east pins
@@ -691,7 +702,10 @@ Stage 5 tile           1,468.5 to 2,072.9        757.49 to 1,442.98      stage 5
 A stage's placement region is its channel and the half of the spine beside
 it. Each must stay at or below 65% in the final revision, which adds about
 7,600 um2 a stage. The floorplan check adds that share to the base's
-placement and fails a region above 65%.
+placement and fails a region above 65%. Stage 2's region draws stage 1's
+registers down from the tile above, so global placement sees a partial
+blockage over it that leaves 90% of its sites, removed again before
+legalization.
 
 11.3 Pins
 ---------

@@ -61,6 +61,19 @@ set clock_wire_limit 250
 repair_clock_nets -max_wire_length $clock_wire_limit
 
 # --------------------------------------------------------------------------
+# Tree placement
+# --------------------------------------------------------------------------
+
+# The wire repair puts repeaters along the straight path of a net, and the
+# builder puts a tree's root at the centre of its sinks, and many of these
+# stood on a macro. Legalized only with the hold cells after repair, 87 tree
+# cells moved more than 100 um to the macros' edges, which took the
+# estimated skew from 0.27 to 0.81 ns within this stage (trial of release
+# 1.1). The tree is therefore legalized before the gate buffers are chosen
+# and again before it is balanced.
+detailed_placement
+
+# --------------------------------------------------------------------------
 # Clock gate outputs
 # --------------------------------------------------------------------------
 
@@ -239,6 +252,10 @@ foreach net [$block getNets] {
     }
 }
 puts "Trunk buffers made sg13g2_buf_16: $upsized"
+
+# Gate buffers, split buffers and the registers moved above change the
+# tree's cells once more.
+detailed_placement
 
 # --------------------------------------------------------------------------
 # Tree balance
@@ -550,6 +567,15 @@ dict for {chain order} $scan_order {
 }
 close $file
 file rename -force $build_dir/scan_chains.tsv.tmp $build_dir/scan_chains.tsv
+
+# The delay cells, SRAM buffers and moved scan links are legalized next, and
+# the tree is then locked, so that later legalizations move only logic.
+detailed_placement
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [is_tree_cell [$driver getInst]]} { [$driver getInst] setPlacementStatus LOCKED }
+}
 
 # Port budgets count from the built trees.
 read_constraints

@@ -75,6 +75,40 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# Density guide over stage 2
+# --------------------------------------------------------------------------
+
+# Stage 2's placement region read 67.4% on release 1.0.1's routed base with
+# the final revision's share (limit 65%), against 59 to 62% for the other
+# stages. A fifth of its cell area was stage 1's registers, pulled down from
+# the tile above along the cascade. A partial blockage over the region
+# leaves the placer part of its sites, and is removed again before
+# legalization, which would treat it as a hard blockage. A trial at 80% took
+# the region from 57.3% to 47.9% at this stage, far more than the 3 points
+# needed, so the guide keeps 90%.
+set guide_density 90
+set guide_macros  [unit_macros {g_stage\[1\].u_stage.}]
+if {[llength $guide_macros] != 2} { error "stage 2 has [llength $guide_macros] line buffers" }
+lassign [lsort -integer -index 0 [lmap macro $guide_macros {
+    set box [$macro getBBox]
+    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]] west east
+
+# The region reaches up to the middle of the spine.
+set row_top [lindex $west 3]
+set spine_top ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set bottom [[$inst getBBox] yMin]
+    if {$bottom >= $row_top && ($spine_top eq "" || $bottom < $spine_top)} { set spine_top $bottom }
+}
+set guide_box [list [lindex $west 1] [lindex $west 2] [lindex $east 0] [expr {($row_top + $spine_top) / 2}]]
+set guide [odb::dbBlockage_create $block {*}$guide_box]
+$guide setMaxDensity $guide_density
+puts [format "Density guide over stage 2: %.1f %.1f %.1f %.1f um at %d%%" \
+    {*}[lmap value $guide_box { expr {$value / double($dbu)} }] $guide_density]
+
+# --------------------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------------------
 
@@ -83,6 +117,7 @@ set place_density 0.65
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
 
+odb::dbBlockage_destroy $guide
 foreach inst $clock_gates { $inst setPlacementStatus PLACED }
 
 global_connect
