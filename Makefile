@@ -171,7 +171,9 @@ gds-check-demo: $(BUILD)/$(GDS_STAGE).gds
 	fi
 	@echo "gds-check-demo: the check failed on the added shape, as it must"
 
-PICTURE := runs/layout.png
+# The GDS picture stays in the build; the pictures in runs/ come from
+# make pictures.
+PICTURE := $(BUILD)/pictures/gds.png
 
 picture: $(BUILD)/$(GDS_STAGE).gds
 	@mkdir -p $(dir $(PICTURE))
