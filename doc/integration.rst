@@ -49,24 +49,27 @@ clock generator must keep the two in phase at the block's pins within the
 insertion-delay difference that the block's timing views state.
 
 The table below gives the insertion delay of the base revision as built in
-run r21 (the signed-off build), at the slow and fast corners, as
-``make clock-report`` measures it with each corner's hand-off SPEF in the
-functional mode. Each arrival is the latency from the clock port to a clock
-pin, midway between its early and late arrival.
+run r24 (release 1.1), at the slow and fast corners, as ``make
+clock-report`` measures it with each corner's hand-off SPEF in the functional
+mode. Each arrival is the latency from the clock port to a clock pin, midway
+between its early and late arrival.
 
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4742)    2.669 ns  2.840 ns   3.176 ns  1.177 ns  1.264 ns   1.439 ns
-``clk`` SRAM pins (24)      2.436 ns  2.691 ns   2.976 ns  1.076 ns  1.189 ns   1.347 ns
-``axi_clk`` registers (63)  2.684 ns  2.804 ns   2.863 ns  1.139 ns  1.178 ns   1.198 ns
+``clk`` registers (4742)    2.691 ns  2.857 ns   3.146 ns  1.177 ns  1.267 ns   1.449 ns
+``clk`` SRAM pins (24)      2.140 ns  2.204 ns   2.423 ns  0.940 ns  0.971 ns   1.113 ns
+``axi_clk`` registers (63)  2.730 ns  2.759 ns   2.829 ns  1.160 ns  1.172 ns   1.198 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
-No SRAM is clocked by ``axi_clk``. The skew between the earliest and the
-latest register is 0.507 ns (slow) and 0.262 ns (fast) on ``clk``. The mean
-arrival at the registers of ``clk`` is 0.036 ns (slow) and 0.086 ns (fast)
-later than that of ``axi_clk``. Hold repair placed 1,478 hold cells
-(``hold*``) with 24,132 um2 of cell area.
+No SRAM is clocked by ``axi_clk``. The SRAMs are clocked about 0.65 ns
+(slow) ahead of the registers of ``clk`` on purpose, for the hold of their
+inputs (specification, section 8.1). The skew between the earliest and the
+latest register is 0.455 ns (slow) and 0.272 ns (fast) on ``clk``. The mean
+arrival at the registers of ``clk`` is 0.098 ns (slow) and 0.095 ns (fast)
+later than that of ``axi_clk``. The ``clk`` tree has 1,365 cells (37,818 um2)
+and the ``axi_clk`` tree 63 (1,943 um2), and hold repair placed 591 hold cells
+(``hold*``) with 9,649 um2 of cell area.
 
 The final revision's trees, from the same run and script with
 ``BUILD=build/final``, are given in the next table.
@@ -74,14 +77,15 @@ The final revision's trees, from the same run and script with
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4852)    2.764 ns  2.995 ns   3.518 ns  1.197 ns  1.332 ns   1.622 ns
-``clk`` SRAM pins (24)      2.708 ns  2.875 ns   3.244 ns  1.178 ns  1.253 ns   1.455 ns
-``axi_clk`` registers (81)  2.843 ns  2.945 ns   3.033 ns  1.207 ns  1.244 ns   1.281 ns
+``clk`` registers (4852)    2.636 ns  2.781 ns   3.114 ns  1.153 ns  1.228 ns   1.407 ns
+``clk`` SRAM pins (24)      1.993 ns  2.108 ns   2.305 ns  0.872 ns  0.927 ns   1.029 ns
+``axi_clk`` registers (81)  2.613 ns  2.740 ns   2.831 ns  1.110 ns  1.162 ns   1.201 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
-Its ``clk`` skew is 0.754 ns (slow) and 0.425 ns (fast), ``clk`` arrives
-0.050 ns (slow) and 0.088 ns (fast) after ``axi_clk``, and hold repair placed
-1,815 hold cells with 29,624 um2 of cell area.
+Its ``clk`` skew is 0.478 ns (slow) and 0.254 ns (fast), ``clk`` arrives
+0.040 ns (slow) and 0.065 ns (fast) after ``axi_clk``, its trees have 1,358
+and 71 cells (37,108 and 2,078 um2), and hold repair placed 485 hold cells
+with 7,920 um2 of cell area.
 
 Both resets are active low and may change at any time. Each is synchronized
 inside the block. The minimum pulse lengths and the waits after release are
@@ -94,10 +98,10 @@ The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and
 ``VSS``. The chip's grid connects to them from TopMetal2, which the block
 leaves empty. The static IR-drop limit is 3% for each rail, and the drop
 inside the block is part of the chip's budget, since the drops of the levels
-add. Sign-off read 0.11% on ``VDD`` and 0.08% on ``VSS`` in run r21, with
-the block's own pins as ideal feeds and the power of the sustained workload
-at the typical corner (144.3 mW), so the figure is an estimate of the block's
-share only.
+add. Sign-off read 0.11% in the base and 0.09% in the final revision in run
+r24, with the block's own pins as ideal feeds and the power of the sustained
+workload at the typical corner (144.6 and 145.0 mW), so the figure is an
+estimate of the block's share only.
 
 5 Test
 ======
@@ -114,7 +118,7 @@ tied off inside the block.
 ``make handoff`` writes the views of a build from its final database. The
 base revision's views are in ``build/flow/handoff/`` and the final
 revision's, built with ``BUILD=build/final``, in ``build/final/handoff/``.
-Both sets were written from run r21's signed-off builds. Both folders hold the files listed in the table
+Both sets were written from run r24's signed-off builds. Both folders hold the files listed in the table
 below.
 
 =========================  ==========================================================  ==========================
@@ -182,18 +186,19 @@ unobstructed for the monitor.
 7 Weaknesses
 ============
 
-The items below stand in the delivered base revision.
+The items below stand in both delivered revisions.
 
 ===================================  =====================================================================
 Item                                 Effect for integration
 ===================================  =====================================================================
-Final revision's routing time        its route stage takes 46 minutes against the base's 25, in the corner
-                                     of ``lt0`` and the spine, where global routing leaves 16 tracks of
-                                     overflow
-Stage 2's placement region           67.4% on the base with the final revision's share against 65%; the
-                                     final revision itself reads 63.4%
-Clock balance before routing         routed skew 0.507 ns against 0.33 ns estimated; the port registers
-                                     lie within 0.258 ns of the mean, inside the 0.5 ns window
+Final revision's routing time        its route stage takes 35 minutes against the base's 24; its first
+                                     global route overflows by 8 tracks at the corner of ``lt0`` and
+                                     the spine, which repair clears (r24)
+Clock balance before routing         routed skew 0.455 ns in the base and 0.478 ns in the final
+                                     revision against about 0.27 ns estimated; the port registers lie
+                                     within 0.121 and 0.333 ns of the mean, inside the 0.5 ns window
+SRAM clock lead                      the SRAMs' clock pins arrive about 0.65 ns before the registers'
+                                     mean at the slow corner; a view of the block carries it
 IR drop                              computed with ideal feeds at the block's pins; the chip's grid adds
                                      its own drop
 ===================================  =====================================================================

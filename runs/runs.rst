@@ -224,6 +224,36 @@ stage does not give.
      - 93 over line buffers; final revision 11 elsewhere (16 tracks)
      - 0 (both revisions)
      - 584,266
+   * - r22
+     - ``f9d412d`` and its work tree
+     - clock and global-route stages only, trials T1 to T5
+     - 2,075 x 1,445 die
+     - +0.212 (T4, after repair)
+     - 0
+     - -0.166 (T4, fast, before the ECO stage)
+     - 99 over line buffers, 0 elsewhere (T4)
+     - --
+     - --
+   * - r23
+     - ``8298464`` and its work tree
+     - routed and ECO stage: T4, T5, T6 (base), F4 (final revision)
+     - 2,075 x 1,445 die
+     - +0.387 (T6)
+     - 0
+     - +0.063 (T6)
+     - 104 over line buffers, 0 elsewhere (T6)
+     - 0
+     - 570,966 (T6)
+   * - r24
+     - ``8298464``
+     - both revisions signed off (record, then release): release 1.1
+     - 2,075 x 1,445 die
+     - +0.387
+     - 0
+     - +0.060
+     - 104 over line buffers; final revision 7 elsewhere (8 tracks)
+     - 0 (both revisions)
+     - 570,966
 
 Records:
 
@@ -239,3 +269,4 @@ Records:
 * ``r14_clock_tree.rst``: clock tree restructure, final revision's route
 * ``r15_r16_signoff.rst``: ``make signoff`` of both revisions, base signed off
 * ``r17_r21_release.rst``: rebuild of release 1.0, antenna and hold closure, release 1.0.1
+* ``r22_r23_clock_trials.rst``: clock tree trials, stage 2's density guide, release 1.1 (r24)

@@ -8,69 +8,55 @@ block's class, its region's depth bit and its region's two layer vectors to
 the interpolator. It is one flat hardened block in IHP SG13G2 at 115 MHz, with
 14 SRAM macros.
 
-![Routed layout at the freeze outline](runs/layout.png)
+![Base revision of release 1.1: macros, stage regions and cell density](runs/layout.png)
 
 ## Status
 
-Release 1.0.1 holds both revisions, each signed off with `signoff run
---release` on the builds of run r21, which is one `make signoff THREADS=8`
-from a clean clone of commit `5e4aa1c`, both revisions, uninterrupted. The
-one open item is a row of the project's own floorplan check (stage 2's
-region on the base with the final revision's share), described below.
+Release 1.1 holds both revisions, each signed off with `signoff run
+--release` on the builds of run r24, which is one `make signoff THREADS=8`
+from a clean clone of commit `8298464`, both revisions, uninterrupted (1 hour
+26 minutes). Every check of both revisions passed except the record, whose
+figures had moved from release 1.0.1's; `runs/signoff.csv` was recorded from
+those builds in a commit of its own (`f86a004`), and `signoff run --release`
+then gave SIGNOFF PASS on each, with 30 checks in the base and 31 in the
+final revision. The project's floorplan check of the base now passes, with every
+stage region at or below 65% in both readings, so r24's `make signoff` failed
+on the record alone. A `make signoff` of the record commit, which would show
+it exiting 0, was not run. The outline, keep-out, pins and pin order are
+those of 1.0.1, and the RTL and testbench are unchanged.
 
-Release 1.0 (commit `f394210`, run r16) did not rebuild. A clean rebuild at
-the same thread count departed from r16 at the clock tree, whose script
-numbered the SRAM leaf nets in an order that followed memory addresses, and
-it then failed sign-off on one antenna net that the routed stages only
-reported. Its figures, which the README of 1.0 gave, came from r16 alone.
-The tree script now takes the macros in database order, every routed stage
-ends clean by its own checks or stops, and the ECO stage ends with hold at
-its 0.05 ns margin at every corner (`runs/r17_r21_release.rst`). On one
-machine at one thread count, r18 and r21 (whose flows differ only in the ECO
-stage and in one naming rule of the cell report) repeated every log line and
-figure up to detailed routing, but their global-route and detailed-route
-databases differed in 52 and 44 bytes. No build is therefore promised to
-repeat another byte for byte, and `scripts/stage_record.py` compares two
-builds stage by stage.
+Release 1.1 changed the clock stage and placement only
+(`runs/r22_r23_clock_trials.rst`):
 
-The base revision is **signed off** at the outline fixed at RTL freeze, a die
-of 2,075.04 x 1,444.98 um (2,998,391 um2, 1.436 : 1). In r21 it passed every
-sign-off check except the record, whose figures had moved from r16's
-(excepted endpoints 2,288 against 2,290). `runs/signoff.csv` was recorded
-from that build (commit `4a9d5f4`), and `signoff run --release` on it then
-gave SIGNOFF PASS with 30 checks. The scan shift of the eight chains, the four-state reset
-check, the keep-out, routing-layer and TopMetal2 checks and the check that
-the antenna check and ECO acceptance fail on a routed design with one diode
-taken out (`make acceptance-demo`) passed.
+- Each SRAM is clocked about 0.6 ns ahead of the registers, because its
+  inputs need about 1 ns of hold at the slow corner. Half of 1.0.1's hold
+  cells sat on SRAM inputs.
+- The scan chains are stitched again by clock leaf once the tree exists,
+  since over half of their links had joined flip-flops on different leaves.
+- The tree is legalized before it is balanced and is then locked. The wire
+  repair had left repeaters on the macros, and their later legalization
+  moved them up to 262 um.
+- Global placement sees a partial blockage over stage 2's region, which
+  stage 1's registers had filled.
+- Global route, detailed route and the ECO stage read the constraints once
+  the clock arrivals have wires, since the port budgets take their reference
+  register when the constraints are read. This was the 40 ps by which the ECO
+  stage had read `lbl_ready` better than sign-off in 1.0.1.
 
-The project's floorplan check of the base fails on one row: stage 2's
-placement region reads 67.4% with the final revision's 7,600 um2 added,
-against 65%. Cells of stage 3, the output port and the tables spill into
-that channel, since placement has no fences. The final revision's own
-reading of that region is 63.4%, which is the plan's measure, and the
-row stands in `signoff/pending` as a project row, so `make signoff` exits 1.
+Release 1.0.1 is commit `f79d95c` (tag `v1.0.1`, run r21). `git checkout
+f79d95c` and `make signoff THREADS=8` rebuild it.
 
-The final revision is **signed off** in the same outline, keep-out and pins.
-In r21 its flow ran beside the base's from the base's floorplan at 6
-threads. Global routing left 16 tracks of overflow at the corner of `lt0`
-and the spine to the detailed router, which cleared it, and the route stage
-took 46 minutes with four antenna rounds (243, 22, 1 and 0 nets). Its ECO
-stage showed the hold fault of r18 again and closed it with a delay cell,
-and `make final-signoff` ended with 30 checks passed (frozen ports, pins, pin
-order and outline among them) and only the record open, whose figures had
-moved from r16's (drop cell area 42,326 um2 against 41,080, excepted
-endpoints 2,442 against 2,440). `runs/signoff.csv` was recorded from that
-build in the same commit as the base's, and `signoff run --release` on it
-then gave SIGNOFF PASS with 31 checks. Its own stage regions read 55.7 to 63.4%, its
-floorplan compares equal to the base's, and its scan shift, four-state reset
-check and `make acceptance-demo` passed. The whole of r21 took 1 hour 29
-minutes to its last sign-off check.
-
-The clock trees were restructured for the re-cut floorplan (specification,
-section 8.1; `runs/r14_clock_tree.rst`): a buffer beside a clock gate with
-distant loads, the strongest buffer on every trunk, and delay cells that
-balance the branches. The skew of `clk` at the slow corner is 0.507 ns in
-r21 (1.974 ns in r13).
+Some targets of release 1.1 were missed and stand in `signoff/pending`:
+the skew of `clk` (0.455 ns in the base and 0.478 ns in the final revision
+at the slow corner, against 0.35 ns, and the base's 0.272 ns at the fast
+corner, against 1.0.1's 0.262 ns), the count and area of the base's clock
+tree and its clock and total power, which came out 2% or less above 1.0.1's,
+and the final revision's port registers, 0.333 ns from the mean arrival
+against 0.30 ns. Three different trees were tried for the skew. The balance
+works on placement estimates, and branches whose nets join the channels of
+neighbouring line buffers are routed round them and come late. Hold cells
+fell to 40% and 27% of 1.0.1's, setup slack rose to +0.387 and +0.569 ns,
+and standard-cell area fell by 2.3% and 3.6%.
 
 The RTL of the base is frozen on the RTL and testbench of commit `3a671c6`;
 the testbench has since gained the directed case of a region border with
@@ -78,42 +64,62 @@ swapped layer numbering. The final RTL drop is the second revision, kept as
 patches in `eco/` (`make final-src`), with its own sign-off configuration
 (`signoff/mlseg_final.toml`). `mlseg` is the only level and is judged flat.
 
-The drop's cost, from the same run (r21): 27,578 cells after synthesis
-against 26,303 (+1,275), 34,002 placed against 32,210, 608,381 um2 of
-standard cells against 584,266 (+4.1%), so 55.3% against 53.1% of the free
-area by the plan's rule, and the decision loop's worst slack at the slow
-corner 5.341 ns against 5.084 ns on the extracted final databases (`make
-loop-slack`).
+The drop's cost, from the same run (r24): 27,578 cells after synthesis
+against 26,303 (+1,275), 32,647 placed against 31,375, 586,730 um2 of
+standard cells against 570,966 (+2.8%; sign-off's drop figure is 20,675 um2),
+53.4% of the free area by the plan's rule, and the decision loop's worst
+slack at the slow corner 5.247 ns against 4.386 ns on the extracted final
+databases (`make loop-slack`).
 
 ## Targets and results
 
-The table below holds each target against run r21 (`make signoff` from a
-clean clone of `5e4aa1c`), for the base and the final revision, read by
+The table below holds each target against run r24 (`make signoff` from a
+clean clone of `8298464`), for the base and the final revision, read by
 `signoff` unless a row names one of the project's own scripts.
 
-| Target | Specification | Base (r21) | Final revision (r21) | Met |
+| Target | Specification | Base (r24) | Final revision (r24) | Met |
 |---|---|---|---|---|
-| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.089 ns | +0.078 ns | yes |
-| Hold, all corners | 0 ns or better | +0.146 / +0.101 / +0.061 ns | +0.158 / +0.097 / +0.059 ns | yes |
+| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.387 ns | +0.569 ns | yes |
+| Hold, all corners | 0 ns or better | +0.113 / +0.099 / +0.060 ns (slow, typical, fast) | +0.079 / +0.071 / +0.054 ns | yes |
 | Uncertainty | 260 ps setup, 50 ps hold | as specified in both SDC modes | same | yes |
-| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.51 ns; 8 chains flushed | +18.40 ns; 8 chains flushed | yes |
-| Clock trees within | 200 ps of each other | 36 ps (slow) | 51 ps (slow) | yes |
-| Port registers | within 0.5 ns of the mean arrival | 0.258 / 0.121 ns (`clk` / `axi_clk`) | 0.277 / 0.101 ns | yes |
-| Clock slew | 150 ps at typical | 113 ps | 75 ps | yes |
+| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.62 ns; 8 chains flushed | +18.68 ns; 8 chains flushed | yes |
+| Clock trees within | 200 ps of each other | 98 ps (slow) | 40 ps (slow) | yes |
+| Port registers | within 0.5 ns of the mean arrival | 0.121 ns | 0.333 ns | yes |
+| Clock slew | 150 ps at typical | 70 ps | 56 ps | yes |
 | Field accepted | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
 | Field period | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
 | Outline | about 1.4 : 1, at most 3,000,000 um2 | 2,075.04 x 1,444.98 um, 1.436 : 1, 2,998,391 um2 | same, frozen | yes |
-| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 53.1% routed (`check_floorplan.tcl`) | 55.3% | yes |
-| Stage regions | at most 65% in the final revision | 59.1 to 62.4%, stage 2 67.4% with the final revision's share | 55.7 to 63.4% (`make final-regions`) | yes |
+| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 51.9% routed (`check_floorplan.tcl`) | 53.4% | yes |
+| Stage regions | at most 65% in the final revision | 59.5 to 61.2% with the final revision's share | at most 65% (`make final-regions`) | yes |
 | Keep-out 200 x 200 um | nothing inside | no shape (`check_keepout.py`) | no shape | yes |
 | Pins | vectors west, labels east, bus, clocks and scan north | as specified (`check_floorplan.tcl`) | frozen, 0 changes | yes |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | Metal2 to Metal5; TopMetal2 empty | same | yes |
-| Antennas | none | 0 nets (sign-off); the routed stages stop on any | 0 nets | yes |
-| Static IR drop | 3% per rail | 0.11% (block pins as feeds, estimate) | 0.11% (estimate) | yes |
+| Antennas | none | 0 nets | 0 nets | yes |
+| Static IR drop | 3% per rail | 0.11% (block pins as feeds, estimate) | 0.09% (estimate) | yes |
 | DRC, LVS | clean | 0 markers; LVS matches | 0 markers; LVS matches | yes |
-| Cells | about 29,000 | 32,210 placed, 26,303 after synthesis | 34,002 placed, 27,578 after synthesis | near |
+| Cells | about 29,000 | 31,375 placed, 26,303 after synthesis | 32,647 placed, 27,578 after synthesis | near |
 | SRAM macros | 14 | 14 | 14 | yes |
-| Power (workload, typical) | none | 144.3 mW, 91.0 mW in macros | 145.4 mW, 91.0 mW in macros | -- |
+| Power (workload, typical) | none | 144.6 mW, 91.0 mW in macros | 145.0 mW, 91.0 mW in macros | -- |
+
+Release 1.1 also set targets of its own on the clock trees and their cost.
+The table below compares them with release 1.0.1 (run r21). Skew, tree cells
+and hold cells are `make clock-report`'s on each revision's hand-off SPEF; the
+rest are sign-off's.
+
+| Figure | 1.1 target | Base 1.0.1 | Base 1.1 | Final 1.0.1 | Final 1.1 | Met |
+|---|---|---|---|---|---|---|
+| `clk` skew, slow corner | at most 0.35 ns | 0.507 ns | 0.455 ns | 0.754 ns | 0.478 ns | no |
+| `clk` skew, fast corner | no worse than 1.0.1 | 0.262 ns | 0.272 ns | 0.425 ns | 0.254 ns | base no, final yes |
+| Hold cells | at most 60% of 1.0.1 | 1,478 | 591 | 1,815 | 485 | yes |
+| Clock tree cells (count, area) | lower than 1.0.1 | 1,401, 38,999 um2 | 1,428, 39,761 um2 | 1,457, 39,786 um2 | 1,429, 39,186 um2 | base no, final yes |
+| Clock power, workload at typical | lower than 1.0.1 | 22.86 mW | 23.43 mW | 23.22 mW | 23.14 mW | base no, final yes |
+| Setup, slow corner | at least +0.10 ns | +0.089 ns | +0.387 ns | +0.078 ns | +0.569 ns | yes |
+| Hold, every corner | at least +0.05 ns | +0.061 ns | +0.060 ns | +0.059 ns | +0.054 ns | yes |
+| Port registers, `clk` | at most 0.30 ns | 0.258 ns | 0.121 ns | 0.277 ns | 0.333 ns | base yes, final no |
+| Standard-cell area | lower than 1.0.1 | 584,266 um2 | 570,966 um2 | 608,381 um2 | 586,730 um2 | yes |
+| Workload power, typical | no higher than 1.0.1 | 144.27 mW | 144.55 mW | 145.36 mW | 144.99 mW | base no, final yes |
+| Stage regions | at most 65% in both readings | 67.4% (stage 2) | 61.2% (stage 4) with the final share | 63.4% | 57.0% (stage 5) | yes |
+| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS; exit 1 (floorplan row) | PASS (30 checks); r24 exited on the record alone | PASS | PASS (31 checks) | PASS yes; exit 0 not shown |
 
 ## Known weaknesses
 
@@ -127,12 +133,13 @@ The items below were found by the mutant runs, a review or reasoning.
 | Mutant: `u_stats.event_head[0]` stuck at 1 in `pass_last` | every pass then also copies the later region rows, which the later passes write again with the same entries before the next field reads them |
 | Revision 2: a region beyond `DIST_MAX` | unreliable blocks never enter the statistics, so such a region never learns its motion; software keeps the limit at 4,095 until the table has settled (specification, section 5.1) |
 | Global router and turned line buffers | its overflow over those macros is counted apart, and its detours for rerouted nets lengthen them (r13's ECO); the ECO stage now sizes before it buffers |
-| Final revision's corner at `lt0` and the spine | global route leaves 16 tracks of overflow there to the detailed router (allowance of 24 tracks), and the final revision's route stage takes 46 minutes against the base's 25 (r21) |
-| Stage 2's placement region | 67.4% on the base with the final revision's share, because other units' cells fill its channel; 63.4% in the final revision itself (r21) |
-| Clock balance on placement estimates | the delay cells are set before routing; routed skew was 0.507 ns against 0.33 ns estimated in the base, 0.754 ns in the final revision (r21) |
+| Final revision's corner at `lt0` and the spine | the final revision's first global route still overflows there by 8 tracks in 7 places, which repair's incremental route clears; its route stage took 35 minutes against the base's 24 (r24; 46 minutes in r21) |
+| Clock balance on placement estimates | the delay cells are set before routing; the base's estimate read 0.273 ns and the routed skew 0.455 ns, the final revision's 0.478 ns (r24), against the target of 0.35 ns |
+| SRAM clock leaves | each SRAM leaf buffer (`sg13g2_buf_16`) is hung on its tap after the balance, which adds its input load to the tap's other branches unbalanced, and its long output wire costs clock power (the base's clock power rose by 0.57 mW) |
+| Scan order after the tree | the chain file is written by the clock stage, so rerunning the stitch stage alone, with an unchanged placement, would leave a chain file that does not match the clock stage's database; a scan link that setup repair had put behind a buffer is joined to the flip-flop's output again, and its buffer removed (6 in the trials) |
+| Tree locking | the antenna and ECO stages set every locked cell back to placed after their own legalizations, so the tree is locked only inside the clock and global-route stages |
 | Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures, so a rebuild is judged by its figures and checks, not by database sums |
-| Hold repair on routed nets | repair reads a net that it has touched on estimated wires and can call an endpoint fixed without keeping a cell; the ECO stage pads such endpoints with a delay cell (one in each revision in r21) |
-| Input-port setup at sign-off | sign-off read the base's `lbl_ready` path at +0.089 ns where the ECO stage read +0.129 ns (r18 and r21); the path meets and the difference was not examined |
+| Hold repair on routed nets | repair reads a net that it has touched on estimated wires and can call an endpoint fixed without keeping a cell; the ECO stage pads such endpoints with a delay cell (one in the base in r24) |
 
 ## Layout of the repository
 
@@ -182,10 +189,13 @@ layout checks (`scripts/check_topmetal2.py`,
 the four-state reset check (`make xcheck`, `make final-xcheck`) and the whole
 sign-off command, and for each revision `make stage-record` (every stage's
 database sum and figures, in `reports/stages.txt`) and `make
-acceptance-demo`. In r21 the base took 65 minutes to the end of its sign-off
-on 8 threads (`THREADS=8`), and the whole run 1 hour 29 minutes. `make
-handoff` then
-writes the GDS, LEF, Liberty and SPEF of each corner from its own
-extraction, netlists and SDC of both modes, and `make clock-report` the
-insertion delay, skew and hold cells. The layout picture above is
-`runs/layout.png` from run r21.
+acceptance-demo`. In r24 the base took 73 minutes to the end of its sign-off
+on 8 threads (`THREADS=8`), and the whole run 1 hour 26 minutes. `make
+handoff` then writes the GDS, LEF, Liberty and SPEF of each corner from its
+own extraction, netlists and SDC of both modes, and `make clock-report` the
+insertion delay, skew, tree cells and hold cells (`make clock-report-demo`
+shows the report failing on a tree with one leaf buffer cut off). `make
+pictures` draws a build's layout picture (macros, stage regions, cell
+density) and its clock tree. The pictures in `runs/` come from run r24:
+`layout.png` (base, above), `layout_final.png`, `clock_base.png` and
+`clock_final.png`.
