@@ -226,6 +226,10 @@ Cell area (um2)             584,266     570,966     608,381     586,730
 Placed cells                32,210      31,375      34,002      32,647
 ==========================  ==========  ==========  ==========  ==========
 
+``make handoff`` and ``make clock-report`` wrote both revisions' views and
+clock figures from r24, and ``make clock-report-demo`` on the base stopped on
+the leaf buffer that it had cut off (``clkbuf_leaf_0_clk_regs``), as it must.
+
 The worst paths at sign-off are these::
 
     base   setup slow  +0.387 ns  u_flow.init_busy -> g_stage[2].u_stage.u_lb1.u_macro

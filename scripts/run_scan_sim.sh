@@ -10,7 +10,7 @@ if [ $# -lt 2 ]; then
     exit 2
 fi
 
-# The chain file is the stitch stage's table of chain, position, instance,
+# The chain file is the clock stage's table of chain, position, instance,
 # cell and clock, with a row for every flip-flop and lockup latch.
 netlist=$1
 chain_file=$2
