@@ -243,7 +243,11 @@ clock costs 0.6 ns, and ``lbl_ready`` is no longer the base's worst path.
 The final revision's first global route overflowed by 8 tracks in 7 places
 at the corner of ``lt0`` and the spine (16 tracks in 11 places in r21), which
 repair's incremental route cleared, and its route stage took 35 minutes (46
-in r21). Not run: a ``make signoff`` of the record commit, which would show
-the exit status that the release's own run could not give before its figures
-were recorded.
+in r21). Run r25 was one ``make signoff THREADS=8`` from a clean clone of the record
+commit ``f86a004``. Its clock-stage database equalled r24's, its figures
+repeated r24's in both revisions, and it ended with the record passing::
+
+    SIGNOFF PASS mlseg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mlseg_final: 31 passed; not applicable: rebuilt, levels, faults
+    make exit 0
 

@@ -254,6 +254,16 @@ stage does not give.
      - 104 over line buffers; final revision 7 elsewhere (8 tracks)
      - 0 (both revisions)
      - 570,966
+   * - r25
+     - ``f86a004``
+     - both revisions signed off by ``make signoff`` alone (exit 0)
+     - 2,075 x 1,445 die
+     - +0.387
+     - 0
+     - +0.060
+     - as r24
+     - 0 (both revisions)
+     - 570,966
 
 Records:
 

@@ -21,8 +21,9 @@ those builds in a commit of its own (`f86a004`), and `signoff run --release`
 then gave SIGNOFF PASS on each, with 30 checks in the base and 31 in the
 final revision. The project's floorplan check of the base now passes, with every
 stage region at or below 65% in both readings, so r24's `make signoff` failed
-on the record alone. A `make signoff` of the record commit, which would show
-it exiting 0, was not run. The outline, keep-out, pins and pin order are
+on the record alone. Run r25, one `make signoff THREADS=8` from a clean clone
+of the record commit `f86a004`, gave SIGNOFF PASS for both revisions with the
+record passing (30 and 31 checks), repeated r24's figures, and exited 0. The outline, keep-out, pins and pin order are
 those of 1.0.1, and the RTL and testbench are unchanged.
 
 Release 1.1 changed the clock stage and placement only
@@ -119,7 +120,7 @@ rest are sign-off's.
 | Standard-cell area | lower than 1.0.1 | 584,266 um2 | 570,966 um2 | 608,381 um2 | 586,730 um2 | yes |
 | Workload power, typical | no higher than 1.0.1 | 144.27 mW | 144.55 mW | 145.36 mW | 144.99 mW | base no, final yes |
 | Stage regions | at most 65% in both readings | 67.4% (stage 2) | 61.2% (stage 4) with the final share | 63.4% | 57.0% (stage 5) | yes |
-| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS; exit 1 (floorplan row) | PASS (30 checks); r24 exited on the record alone | PASS | PASS (31 checks) | PASS yes; exit 0 not shown |
+| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS; exit 1 (floorplan row) | PASS (30 checks); `make signoff` of `f86a004` exits 0 (r25) | PASS | PASS (31 checks) | yes |
 
 ## Known weaknesses
 
