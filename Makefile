@@ -23,7 +23,7 @@ RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SDC      := constraints/mlseg_func.sdc constraints/mlseg_shift.sdc constraints/mlseg_ports.sdc
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth floorplan scan pdn global_place stitch place cts global_route detailed_route route eco \
+.PHONY: synth floorplan scan pdn spare global_place stitch place cts global_route detailed_route route eco \
         final gds gds-check gds-check-demo picture flow report check-constraints acceptance-demo stage-record \
         check-floorplan check-floorplan-demo ci-flow clean-flow
 
@@ -70,8 +70,11 @@ scan: floorplan
 pdn: scan
 	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(OPENROAD) flow/pdn.tcl)
 
-global_place: pdn
-	$(call stage,global_place,$(BUILD)/pdn.odb flow/global_place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_place.tcl)
+spare: pdn
+	$(call stage,spare,$(BUILD)/pdn.odb flow/spare.tcl $(SETTINGS),$(OPENROAD) flow/spare.tcl)
+
+global_place: spare
+	$(call stage,global_place,$(BUILD)/spare.odb flow/global_place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_place.tcl)
 
 stitch: global_place
 	$(call stage,stitch,$(BUILD)/global_place.odb flow/stitch.tcl $(SETTINGS),$(OPENROAD) flow/stitch.tcl)

@@ -86,7 +86,7 @@ final-stage-floorplan:
 
 # final-place, for example, runs the base's scripts from scan to place on
 # the final build folder.
-FINAL_STAGES := scan pdn global_place stitch place cts global_route detailed_route route eco \
+FINAL_STAGES := scan pdn spare global_place stitch place cts global_route detailed_route route eco \
                 report check-constraints
 
 .PHONY: $(addprefix final-,$(FINAL_STAGES))

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/settings.tcl
-read_stage pdn
+read_stage spare
 read_constraints
 
 set_dont_use $dont_use_cells
