@@ -376,4 +376,5 @@ layout-checks: $(BUILD)/final.gds $(BUILD)/final.def
 
 include flow/handoff.mk
 include flow/final.mk
+include flow/metal.mk
 include flow/picture.mk

@@ -14,6 +14,18 @@ registers and their behaviour are in the interface description, and its
 function in the specification. This note covers what the chip's floorplan,
 clocking, power and timing need from the block.
 
+1.1 Stepping 1 of revision 1
+----------------------------
+
+Revision 1 has a second stepping, a metal-only fix with the same ports
+(specification, section 12). Software tells the parts apart by register
+``ID``, which reads 0x4D4C0105 in stepping 0, 0x4D4C1105 in stepping 1 and
+0x4D4C0205 in revision 2. In stepping 1 ``MIN_RUN`` resets to 3 instead of 2,
+so a driver that needs the same labels on every part must write ``MIN_RUN``
+after each register-file reset. ``STATUS`` bit 3, ``LABEL_STALL``, records
+that the label port held a label that was not taken, and a write of 1 to it
+clears it (interface description, section 3.1).
+
 2 Outline and keep-out
 ======================
 

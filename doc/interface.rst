@@ -82,19 +82,25 @@ changes nothing and is answered ``OKAY``.
 
 The register map is given below. Reserved bits read as 0. Offsets 0x18 and
 0x1C exist in revision 2 only. In revision 1 they are unmapped, so they are
-answered ``SLVERR`` and read 0.
+answered ``SLVERR`` and read 0. Revision 1 has two steppings (specification,
+section 12). ``STATUS`` bit 3 exists in stepping 1 only and is reserved in
+stepping 0 and in revision 2, and the table gives both reset values where the
+steppings differ.
 
-=======  ====================  ======  ==========================================  ===========
+=======  ====================  ======  ==========================================  ========================
 Offset   Name                  Access  Fields                                      Reset
-=======  ====================  ======  ==========================================  ===========
-0x00     ``ID``                RO      [31:16] 0x4D4C, [15:8] revision (1 or 2),   0x4D4C0105,
+=======  ====================  ======  ==========================================  ========================
+0x00     ``ID``                RO      [31:16] 0x4D4C, [15:12] stepping,           0x4D4C0105,
+                                       [11:8] revision (1 or 2),                   0x4D4C1105,
                                        [7:0] ``STAGES``                            0x4D4C0205
 0x04     ``WEIGHT``            RW      [7:0] neighbour weight ``W``                0x00000010
-0x08     ``MIN_RUN``           RW      [3:0] minimum run ``M``                     0x00000002
+0x08     ``MIN_RUN``           RW      [3:0] minimum run ``M``                     0x00000002,
+                                                                                   0x00000003 in stepping 1
 0x0C     ``THRESHOLD``         RW      [5:0] ``CONF_MIN``, statistics confidence   0x00000001
                                        minimum
 0x10     ``STATUS``            mixed   [0] ``PROTOCOL_ERROR`` (W1C),               0x00000000
                                        [1] ``INIT_DONE`` (RO),
+                                       [3] ``LABEL_STALL`` (W1C, stepping 1),
                                        [24:16] ``ROW_BLOCKS`` (RO)
 0x14     ``FIELD_COUNT``       RO      [15:0] fields whose last label has been     0x00000000
                                        transferred at the label port, modulo
@@ -103,15 +109,29 @@ Offset   Name                  Access  Fields                                   
 0x1C     ``UNRELIABLE_COUNT``  RO      [16:0] unreliable labels of the most        0x00000000
                                        recent field whose last label has been
                                        transferred at the label port
-=======  ====================  ======  ==========================================  ===========
+=======  ====================  ======  ==========================================  ========================
 
 ``ROW_BLOCKS`` is the learned row length ``L``, or 0 until the first row after a
 core reset has been framed. ``INIT_DONE`` is 1 once the initialization after
 a core reset is complete. ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS``,
-``FIELD_COUNT`` and ``UNRELIABLE_COUNT`` are held in the core, so a core reset
-clears them and a register-file reset does not.
+``FIELD_COUNT``, ``UNRELIABLE_COUNT`` and ``LABEL_STALL`` are held in the
+core, so a core reset clears them and a register-file reset does not. A read
+returns them as they stand at the ``axi_clk`` edge that completes the AR
+handshake.
 
-``ID`` reads 0x4D4C0105 in revision 1 and 0x4D4C0205 in revision 2.
+``LABEL_STALL`` is set at every rising ``clk`` edge at which ``lbl_valid`` is
+1 and ``lbl_ready`` is 0, that is, whenever the label port holds a label that
+is not taken. A write to ``STATUS`` with ``s_axi_wstrb[0]`` set and bit 3 of
+the data at 1 clears it, and a write of 0 to bit 3 changes nothing. The
+register file commits a write in the ``axi_clk`` cycle after it holds both
+address and data, and ``s_axi_bvalid`` rises at the ``axi_clk`` edge that ends
+that cycle. The clear acts at exactly one ``clk`` edge, the one halfway
+through the commit cycle, which is one ``clk`` period before the edge at which
+``s_axi_bvalid`` rises. A stall sampled at that edge sets the bit again, since
+a set wins over the clear, and so does a stall at any later edge.
+
+``ID`` reads 0x4D4C0105 in revision 1 stepping 0, 0x4D4C1105 in revision 1
+stepping 1 and 0x4D4C0205 in revision 2.
 ``DISTANCE_LIMIT`` is configuration like ``WEIGHT``, ``MIN_RUN`` and
 ``THRESHOLD``, copied once a field (specification, section 9). ``DIST_MAX``
 spans two byte lanes, and each lane is written only with its strobe set. The
@@ -140,13 +160,16 @@ Write and read of one register complete        the read returns the value before
 their handshakes in one ``axi_clk`` cycle
 Write of 1 to ``PROTOCOL_ERROR`` in the cycle  the bit stays set (the new error wins)
 in which a new error is detected
+Stall at the ``clk`` edge at which a write     the bit stays set (the new stall wins)
+clears ``LABEL_STALL`` (stepping 1)
 Configuration write during the field's copy    the copy takes the value held before the write; the
 (the edge at which the field enters stage 1),  write is seen by the next field
 ``DISTANCE_LIMIT`` included
 Register-file reset reaching the registers     the field takes either the values before the reset or
 on the edge of a field's copy                  the reset values; the order is free
 Status read while the core is in reset         ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS``,
-                                               ``FIELD_COUNT`` and ``UNRELIABLE_COUNT`` read 0
+                                               ``FIELD_COUNT``, ``UNRELIABLE_COUNT`` and
+                                               ``LABEL_STALL`` read 0
 Status read in the cycle in which the core     the read returns the value held on the ``axi_clk`` edge
 reset is asserted or released                  that completes the AR handshake, either before or after
                                                the reset; each field is one or the other

@@ -60,6 +60,9 @@ vectors of its region exceed a programmable limit as unreliable, gives it a
 class of its own on the label, keeps it out of the statistics and counts it
 in a status register. The sections below state where revision 2 differs.
 Software tells the two apart by the revision field of register ``ID``.
+Revision 1 also exists as stepping 1, a metal-only fix that section 12
+describes, and software tells the steppings apart by the stepping field of
+``ID``.
 
 The differences are summarized in the table below.
 
@@ -771,3 +774,53 @@ only these straps meet TopMetal1. Every macro node stayed within 0.02% of the
 supply on the placed grid of run r09, so a quarter of the pins leaves ample
 margin; sign-off read 0.10% for the whole block (run r13). Signals and clocks use
 Metal1 to Metal5.
+
+12 Stepping 1 of revision 1
+===========================
+
+First samples are revision 1, stepping 0. Stepping 1 is a late fix of
+revision 1 that changes the metal masks only, so that the masks of the base
+layers are reused. It is therefore built from the spare gates and spare
+``clk`` flip-flops already placed in the block, and its RTL is kept as a patch
+on revision 1's. The stepping changes the three items in the table below.
+
+==================  ===================  ==========================================
+Item                Stepping 0           Stepping 1
+==================  ===================  ==========================================
+``ID``              0x4D4C0105           0x4D4C1105, stepping in bits [15:12]
+``MIN_RUN`` reset   2                    3
+``STATUS`` bit 3    reserved, reads 0    ``LABEL_STALL``, set by a stalled label
+                                         port (W1C)
+==================  ===================  ==========================================
+
+Revision 2 keeps its RTL unchanged. It reads ``ID`` as 0x4D4C0205, resets
+``MIN_RUN`` to 2 and has no ``LABEL_STALL``, and the three changes stay open
+for revision 2 until it is respun.
+
+12.1 Minimum run after reset
+----------------------------
+
+A register-file reset sets ``MIN_RUN`` to 3. The core still takes its
+configuration copy at the first block of each field (section 9), so a field
+after a reset with no configuration write is labelled with ``M`` = 3. The
+core's copy keeps its own reset value of 2, which is never used, because the
+copy is loaded on the edge at which the field's first block enters stage 1,
+and each stage reads it only when that field's first row reaches its centre
+row, at least one row later.
+
+12.2 Label stall flag
+---------------------
+
+``LABEL_STALL`` is a flip-flop of the output port, set at every rising
+``clk`` edge at which ``lbl_valid`` is 1 and ``lbl_ready`` is 0. Its rules as
+seen from the bus are in the interface description, section 3.1.
+
+The clear request is decoded straight from the register file's commit,
+without a register, because no spare ``axi_clk`` flip-flop was left. It is
+high for the whole commit cycle of the write, which spans two ``clk`` cycles.
+The flag keeps a copy of the request from the previous ``clk`` edge, as the
+protocol error flag does, and is cleared only at the first edge that sees the
+request. That is the ``clk`` edge halfway through the commit cycle, one
+``clk`` period before the edge at which ``s_axi_bvalid`` rises. A stall
+sampled at that edge sets the flag again. The flag is reset by the core reset
+alone.

@@ -10,6 +10,7 @@ set -o pipefail
 rtl_dir=${1:-rtl}
 out_dir=${2:-build/verif/xcheck}
 revision=${3:-1}
+stepping=${4:-0}
 bench=tests/xcheck/mlseg_xcheck_tb.sv
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -83,7 +84,7 @@ done
 # Compile and run
 # --------------------------------------------------------------------------
 
-iverilog -g2012 -DFUNCTIONAL -s mlseg_xcheck_tb -P mlseg_xcheck_tb.REVISION=$revision -o "$out_dir/xcheck.vvp" \
+iverilog -g2012 -DFUNCTIONAL -s mlseg_xcheck_tb -P mlseg_xcheck_tb.REVISION=$revision -P mlseg_xcheck_tb.STEPPING=$stepping -o "$out_dir/xcheck.vvp" \
     "${models[@]}" "${sources[@]}" "$bench" > "$out_dir/compile.log" 2>&1 \
     || fail "compile errors, log $out_dir/compile.log" "$out_dir/compile.log"
 

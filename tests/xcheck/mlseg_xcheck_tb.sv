@@ -5,7 +5,8 @@
 `timescale 1ns/1ps
 
 module mlseg_xcheck_tb #(
-  parameter int REVISION = 1
+  parameter int REVISION = 1,
+  parameter int STEPPING = 0
 );
 
   // ==========================================================================
@@ -28,7 +29,9 @@ module mlseg_xcheck_tb #(
   localparam logic [7:0] ADDR_DISTANCE_LIMIT   = 8'h18;
   localparam logic [7:0] ADDR_UNRELIABLE_COUNT = 8'h1C;
 
-  localparam logic [31:0] ID_VALUE       = (REVISION == 2) ? 32'h4D4C_0205 : 32'h4D4C_0105;
+  localparam logic [31:0] ID_VALUE       = {16'h4D4C, 4'(STEPPING), 4'(REVISION), 8'h05};
+  localparam logic [31:0] MIN_RUN_RESET  = (STEPPING == 1) ? 32'h3 : 32'h2;
+  localparam logic [31:0] STATUS_END     = (STEPPING == 1) ? 32'h0020_000A : 32'h0020_0002;
   localparam logic [31:0] DISTANCE_RESET = 32'h0000_0FFF;
 
   // DISTANCE_LOW makes most random blocks unreliable, which leaves
@@ -516,7 +519,7 @@ module mlseg_xcheck_tb #(
         axi_rst_n = 1'b1;
         phase = "after a register-file reset";
         read_expect(ADDR_WEIGHT, 32'h10);
-        read_expect(ADDR_MIN_RUN, 32'h2);
+        read_expect(ADDR_MIN_RUN, MIN_RUN_RESET);
         read_expect(ADDR_THRESHOLD, 32'h1);
         if (REVISION == 2) begin
           read_expect(ADDR_DISTANCE_LIMIT, DISTANCE_RESET);
@@ -528,7 +531,7 @@ module mlseg_xcheck_tb #(
     check_field(first_label);
 
     // framing held throughout: no protocol error, row length 32, initialized
-    read_expect(ADDR_STATUS, 32'h0020_0002);
+    read_expect(ADDR_STATUS, STATUS_END);
     finish();
   end
 
