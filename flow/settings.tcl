@@ -114,6 +114,7 @@ proc cell_kind {inst} {
     set cell   [$master getName]
     set name   [$inst getName]
     if {[$master isBlock]}                                 { return macro }
+    if {[string match spare_* $name]}                      { return spare }
     if {[string match sg13g2_fill* $cell] || [string match sg13g2_decap* $cell]} { return filler }
     if {[string match sg13g2_antenna* $cell]}              { return antenna }
     if {[string match scan_lockup_* $name]}                { return lockup }
@@ -143,7 +144,7 @@ proc report_cell_kinds {} {
     puts "Cells by kind"
     puts [format "  %-14s %8s %12s" kind count "area (um2)"]
     foreach kind {logic inverter flip-flop lockup clock-gate tie port-buffer repair-buffer \
-                  hold-buffer clock-buffer antenna filler macro} {
+                  hold-buffer clock-buffer antenna spare filler macro} {
         if {![dict exists $counts $kind]} continue
         puts [format "  %-14s %8d %12.0f" $kind [dict get $counts $kind] [dict get $areas $kind]]
     }
