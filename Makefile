@@ -377,4 +377,5 @@ layout-checks: $(BUILD)/final.gds $(BUILD)/final.def
 include flow/handoff.mk
 include flow/final.mk
 include flow/metal.mk
+include flow/reports.mk
 include flow/picture.mk
