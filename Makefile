@@ -285,13 +285,14 @@ CI_BUILD := build/ci
 .PHONY: ci ci-function ci-model ci-early
 
 # The final revision runs its bench and its flow through global placement
-# after the base's.
-ci: ci-model ci-function ci-flow ci-early ci-final
+# after the base's, and the stepping its bench.
+ci: ci-model ci-function ci-flow ci-early ci-final metal-function
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py --output $(CI_BUILD)/cases > /dev/null
 	python3 model/gen_cases.py --revision 2 --output $(CI_BUILD)/cases/final > /dev/null
+	python3 model/gen_cases.py --stepping 1 --output $(CI_BUILD)/cases/metal > /dev/null
 	diff -r -q tests/cases $(CI_BUILD)/cases
 
 ci-function:

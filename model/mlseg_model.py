@@ -13,6 +13,8 @@ import numpy as np
 STAGES          = 5
 REVISION_BASE   = 1
 REVISION_FINAL  = 2
+STEPPING_FIRST  = 0
+STEPPING_METAL  = 1
 REGIONS         = 135
 REGION_COLUMNS  = 15
 REGION_SIZE     = 32
@@ -42,6 +44,7 @@ FINAL_ADDRESSES  = MAPPED_ADDRESSES + (ADDR_DISTANCE_LIMIT, ADDR_UNRELIABLE_COUN
 
 RESET_WEIGHT    = 0x10
 RESET_MIN_RUN   = 0x2
+METAL_MIN_RUN   = 0x3
 RESET_CONF_MIN  = 0x1
 RESET_DIST_MAX  = 0xFFF
 
@@ -292,11 +295,17 @@ def segment_field(payload, table, config, stages=STAGES, dist_max=None):
 # ----------------------------------------------------------------------------
 
 class MlsegModel:
-    def __init__(self, stages=STAGES, revision=REVISION_BASE):
+    def __init__(self, stages=STAGES, revision=REVISION_BASE, stepping=STEPPING_FIRST):
         if revision not in (REVISION_BASE, REVISION_FINAL):
             raise ValueError(f"no revision {revision}")
+        # The metal fix exists for revision 1 alone. Revision 2 keeps its RTL
+        # until it is respun.
+        steppings = (STEPPING_FIRST, STEPPING_METAL) if revision == REVISION_BASE else (STEPPING_FIRST,)
+        if stepping not in steppings:
+            raise ValueError(f"no stepping {stepping} of revision {revision}")
         self.stages = stages
         self.revision = revision
+        self.stepping = stepping
         self.final = revision == REVISION_FINAL
         self.mapped = FINAL_ADDRESSES if self.final else MAPPED_ADDRESSES
         self.labels = []
@@ -309,7 +318,7 @@ class MlsegModel:
 
     def register_file_reset(self):
         self.weight = RESET_WEIGHT
-        self.min_run = RESET_MIN_RUN
+        self.min_run = METAL_MIN_RUN if self.stepping == STEPPING_METAL else RESET_MIN_RUN
         self.conf_min = RESET_CONF_MIN
         self.dist_max = RESET_DIST_MAX
 
@@ -351,7 +360,7 @@ class MlsegModel:
     def read_register(self, address):
         address &= 0xFC
         if address == ADDR_ID:
-            data = 0x4D4C0000 | self.revision << 8 | self.stages
+            data = 0x4D4C0000 | self.stepping << 12 | self.revision << 8 | self.stages
         elif address == ADDR_WEIGHT:
             data = self.weight
         elif address == ADDR_MIN_RUN:
@@ -361,6 +370,8 @@ class MlsegModel:
         elif address == ADDR_STATUS:
             # INIT_DONE reads 1 because the model has no notion of time.
             # Status reads must come after initialization has finished.
+            # LABEL_STALL of the metal stepping depends on lbl_ready timing,
+            # so it reads 0 here and the testbench adds its own.
             data = self.protocol_error | 1 << 1 | self.row_blocks << 16
         elif address == ADDR_FIELD_COUNT:
             data = self.field_count & 0xFFFF

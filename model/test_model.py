@@ -789,7 +789,7 @@ def test_base_cases_unchanged_on_the_final_revision(monkeypatch):
         if name != "workload":
             base_files[name] = gen_cases.CASES[name]()
 
-    def final(stages=mm.STAGES, revision=mm.REVISION_BASE):
+    def final(stages=mm.STAGES, revision=mm.REVISION_BASE, stepping=mm.STEPPING_FIRST):
         return MlsegModel(stages, mm.REVISION_FINAL)
 
     monkeypatch.setattr(gen_cases, "MlsegModel", final)
@@ -813,3 +813,100 @@ def test_final_case_file_replays(tmp_path, name):
     replay(stim, model)
     assert model.labels == expected
     assert any(label & 0x3 == 2 for label in expected) == (name != "bus")
+
+
+# ----------------------------------------------------------------------------
+# Metal stepping of revision 1
+# ----------------------------------------------------------------------------
+
+def test_stepping_register_map():
+    first = MlsegModel()
+    metal = MlsegModel(stepping=mm.STEPPING_METAL)
+    final = MlsegModel(revision=mm.REVISION_FINAL)
+    assert first.read_register(mm.ADDR_ID) == (0x4D4C0105, mm.RESP_OKAY)
+    assert metal.read_register(mm.ADDR_ID) == (0x4D4C1105, mm.RESP_OKAY)
+    assert final.read_register(mm.ADDR_ID) == (0x4D4C0205, mm.RESP_OKAY)
+    assert [model.read_register(mm.ADDR_MIN_RUN)[0] for model in (first, metal, final)] == [2, 3, 2]
+
+    # the same map otherwise, bit 3 of STATUS included
+    assert [metal.read_register(address)[0] for address in (4, 12, 16, 20)] == [0x10, 1, 2, 0]
+    assert metal.read_register(0x18) == (0, mm.RESP_SLVERR)
+    metal.write_register(mm.ADDR_STATUS, 0xFFFFFFFF)
+    assert metal.read_register(mm.ADDR_STATUS)[0] == 0x2
+
+    metal.write_register(mm.ADDR_MIN_RUN, 2)
+    assert metal.read_register(mm.ADDR_MIN_RUN)[0] == 2
+    metal.register_file_reset()
+    assert metal.read_register(mm.ADDR_MIN_RUN)[0] == 3
+    metal.write_register(mm.ADDR_MIN_RUN, 7)
+    metal.core_reset()
+    assert metal.read_register(mm.ADDR_MIN_RUN)[0] == 7
+
+    with pytest.raises(ValueError):
+        MlsegModel(revision=mm.REVISION_FINAL, stepping=mm.STEPPING_METAL)
+    with pytest.raises(ValueError):
+        MlsegModel(stepping=2)
+
+
+def test_stepping_field_after_reset_runs_at_three():
+    # As in the outlier case above: at W = 0 the outlier at (5, 5) starts a
+    # run that M carries on for M - 1 blocks.
+    vectors, conf = stripe_field(32, 48, set())
+    vectors[5][5] = (32, 0)
+    words = field_words(vectors, conf)
+
+    for stepping, planes in ((mm.STEPPING_FIRST, [(5, 5), (5, 6)]),
+                             (mm.STEPPING_METAL, [(5, 5), (5, 6), (5, 7)])):
+        model = MlsegModel(stepping=stepping)
+        model.write_register(mm.ADDR_WEIGHT, 0)
+        run_field(model, words)
+        assert sorted(zip(*np.nonzero(planes_of(model)))) == planes
+        model.register_file_reset()
+        model.write_register(mm.ADDR_WEIGHT, 0)
+        run_field(model, words)
+        assert model.fields[-1].config == (0, 2 + stepping, 1)
+        assert sorted(zip(*np.nonzero(planes_of(model)))) == planes
+
+
+def test_stepping_labels_follow_min_run_alone():
+    import gen_cases
+
+    payload = gen_cases.narrow_scene(32, 42).payload(0, 48)
+    words = gen_cases.flatten(gen_cases.field_rows(payload))
+    metal = MlsegModel(stepping=mm.STEPPING_METAL)
+    written = MlsegModel()
+    written.write_register(mm.ADDR_MIN_RUN, 3)
+    plain = MlsegModel()
+    labels = run_field(metal, words)
+    assert labels == run_field(written, words)
+    assert labels != run_field(plain, words)
+    assert all((mine == theirs).all() for mine, theirs in zip(metal.tables, written.tables))
+
+
+def test_metal_cases_are_the_changed_runs():
+    import gen_cases
+
+    changed = {name for name in gen_cases.CASES if gen_cases.label_changes(name)[1]}
+    assert changed == set(gen_cases.METAL_CASES)
+
+
+@pytest.mark.parametrize("name", ["min_run", "bus_reset", "reset_sweep"])
+def test_metal_case_file_replays(tmp_path, name):
+    import gen_cases
+
+    case = gen_cases.case_min_run() if name == "min_run" else gen_cases.METAL_CASES[name](stepping=1)
+    case.write_files(tmp_path)
+    stim = read_hex(tmp_path / f"{name}.stim.hex")
+    expected = read_hex(tmp_path / f"{name}.labels.hex")
+    model = MlsegModel(stepping=mm.STEPPING_METAL)
+    replay(stim, model)
+    assert model.labels == expected
+    reads = [word & 0xFFFFFFFF for word in stim if word >> 56 == 0x03 and (word >> 32) & 0xFC == mm.ADDR_MIN_RUN]
+    assert 3 in reads
+    if name == "min_run":
+        assert [differ > 0 for _, differ, _ in case.reset_fields] == [True, True, True]
+
+    first = MlsegModel()
+    with pytest.raises(AssertionError):
+        replay(stim, first)
+
