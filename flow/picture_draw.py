@@ -1,9 +1,9 @@
 # ==========================================================================
-# picture_draw.py : layout and clock tree pictures as PNG
+# picture_draw.py : layout, clock, spare and net pictures as PNG
 # ==========================================================================
 
 # Usage: klayout -z -nc -rx -r flow/picture_draw.py -rd data=FILE -rd png=FILE
-#        -rd kind=layout|clock [-rd title=TEXT] [-rd width=800]
+#        -rd kind=layout|clock|spare|nets [-rd title=TEXT] [-rd width=800]
 # The data comes from flow/picture_db.tcl. Text needs Qt's font database,
 # which batch mode (-b) lacks, so the script runs with hidden views (-z)
 # under QT_QPA_PLATFORM=offscreen.
@@ -38,6 +38,25 @@ SKEW_CELL     = "#f08c00"
 CLOCK_GATE    = "#8e2dc5"
 CLOCK_PORT    = "#000000"
 
+# Spare groups by place, red kept for the groups in use
+PLACES = [("stage1", "stage 1", "#1f77b4"), ("stage2", "stage 2", "#17becf"),
+          ("stage3", "stage 3", "#2ca02c"), ("stage4", "stage 4", "#bcbd22"),
+          ("stage5", "stage 5", "#9467bd"), ("spine",  "spine",   "#ff7f0e"),
+          ("out",    "output",  "#8c564b"), ("table",  "tables",  "#e377c2"),
+          ("stats",  "statistics", "#7f7f7f"), ("input", "input", "#004d4d"),
+          ("regs",   "registers", "#d4a017")]
+OTHER_PLACE   = "#c0c0c0"
+SPARE_USED    = "#e3001b"
+SPARE_EDGE    = "#000000"
+SPARE_IDLE    = "#6e6e6e"
+
+# Nets one colour each up to this list's length, by layer beyond it
+NET_COLORS = ["#1f4fd8", "#ff7f0e", "#2ca02c", "#9467bd", "#8c564b", "#e377c2",
+              "#17becf", "#7a7a00", "#0b2a5b", "#d4a017", "#505050", "#00a087"]
+LAYER_COLORS = {"Metal1": "#7f7f7f", "Metal2": "#1f4fd8", "Metal3": "#2ca02c",
+                "Metal4": "#ff7f0e", "Metal5": "#9467bd", "TopMetal1": "#8c564b",
+                "TopMetal2": "#e377c2"}
+
 # --------------------------------------------------------------------------
 # Data
 # --------------------------------------------------------------------------
@@ -64,7 +83,7 @@ kind    = globals().get("kind", "layout")
 title   = globals().get("title", "")
 width   = int(globals().get("width", 800))
 
-if kind not in ("layout", "clock"):
+if kind not in ("layout", "clock", "spare", "nets"):
     fail(f"unknown picture kind {kind}")
 for needed in ("die", "macro", "region"):
     if needed not in records:
@@ -82,16 +101,28 @@ missing = [name for name in expected_regions if name not in regions]
 if missing:
     fail(f"regions missing: {', '.join(missing)}")
 
+spares = [(fields[0], fields[1], int(float(fields[2])), int(float(fields[3])), numbers(fields[4:8]))
+          for fields in records.get("spare", [])]
+spare_uses = {}
+for group, cell, _ in records.get("spare_use", []):
+    spare_uses.setdefault(group, []).append(cell)
+if kind == "spare" and not spares:
+    fail(f"no spare groups in {data}")
+
+signals = [(int(float(fields[0])), fields[1], fields[2], float(fields[3]))
+           for fields in records.get("signal", [])]
+if kind == "nets" and not signals:
+    fail(f"no nets in {data}")
+by_layer = len(signals) > len(NET_COLORS)
+
 # --------------------------------------------------------------------------
 # Page
 # --------------------------------------------------------------------------
 
 margin        = 8
 title_height  = 22 if title else 0
-legend_height = 46 if kind == "layout" else 52
 scale         = (width - 2 * margin) / (die[2] - die[0])
 die_height    = (die[3] - die[1]) * scale
-height        = int(round(title_height + die_height + legend_height + 2 * margin))
 die_top       = margin + title_height
 
 
@@ -130,6 +161,80 @@ def font(pixels, bold=False):
 def text_width(text, pixels, bold=False):
     return pya.QFontMetricsF(font(pixels, bold)).width(text)
 
+
+# --------------------------------------------------------------------------
+# Legend entries of the spare and net pictures
+# --------------------------------------------------------------------------
+
+# An entry is (symbol, colour, text). Entries run left to right and wrap
+# at the page edge, below one heading line.
+def spare_legend():
+    total_cells = sum(cells for _, _, cells, _, _ in spares)
+    used = [group for group in spares if group[3]]
+    heading = (f"Spare groups by place, {len(spares)} groups of {total_cells} cells, "
+               f"in red where a cell drives logic")
+    entries = []
+    for place, label, name in PLACES:
+        count = sum(1 for group in spares if group[1] == place)
+        if count:
+            entries.append(("box", name, f"{label} ({count})"))
+    others = sum(1 for group in spares if group[1] not in [place for place, _, _ in PLACES])
+    if others:
+        entries.append(("box", OTHER_PLACE, f"other place ({others})"))
+    entries.append(("used", SPARE_USED, f"in use ({len(used)} groups, {sum(group[3] for group in used)} cells)"))
+    return heading, entries
+
+
+def nets_legend():
+    wires = {}
+    for fields in records.get("wire", []):
+        wires.setdefault(fields[1], 0)
+        wires[fields[1]] += 1
+    unrouted = [signal for signal in signals if signal[2] != "routed"]
+    if by_layer:
+        heading = f"{len(signals)} listed nets, wires coloured by layer, drivers square, other pins round"
+        entries = [("line", LAYER_COLORS.get(layer, TEXT), layer) for layer in LAYER_COLORS if layer in wires]
+        entries += [("line", TEXT, layer) for layer in sorted(wires) if layer not in LAYER_COLORS]
+        if unrouted:
+            entries.append(("dash", TEXT, f"no wire, driver to pins ({len(unrouted)})"))
+    else:
+        heading = f"{len(signals)} listed nets, wire centre lines, numbered at the driver (square)"
+        if unrouted:
+            heading += ", dashed from driver to pins where a net has no wire"
+        entries = []
+        for index, name, state, length in signals:
+            symbol = "line" if state == "routed" else "dash"
+            measure = "um" if state == "routed" else "um straight"
+            entries.append((symbol, NET_COLORS[index], f"{index + 1} {name.replace(chr(92), '')} ({length:.0f} {measure})"))
+    used = sum(1 for group in spares if group[3])
+    if spares:
+        entries.append(("used", SPARE_USED, f"spare group in use ({used})"))
+        entries.append(("idle", SPARE_IDLE, f"spare group, unused ({len(spares) - used})"))
+    else:
+        entries.append(("none", TEXT, "no spare groups in the database"))
+    return heading, entries
+
+
+def legend_places(entries):
+    placed = []
+    x = margin
+    row = 17
+    for entry in entries:
+        entry_width = 24 + text_width(entry[2], 12) + 18
+        if x + entry_width > width - margin and x > margin:
+            x = margin
+            row += 20
+        placed.append((x, row, entry))
+        x += entry_width
+    return placed, row + 20
+
+
+if kind in ("spare", "nets"):
+    legend_heading, legend_entries = spare_legend() if kind == "spare" else nets_legend()
+    legend_placed, legend_height = legend_places(legend_entries)
+else:
+    legend_height = 46 if kind == "layout" else 52
+height = int(round(title_height + die_height + legend_height + 2 * margin))
 
 image = pya.QImage(width, height, pya.QImage.Format_ARGB32)
 image.fill(color(BACKGROUND))
@@ -365,6 +470,137 @@ def legend_clock(top, cells):
         x += entry_width
 
 # --------------------------------------------------------------------------
+# Spare groups and nets
+# --------------------------------------------------------------------------
+
+# A group's cells span about 35 x 8 um, a few pixels high, so the marker is
+# grown to at least min_size around the centre of the group.
+def group_rect(box, min_size):
+    outline = rect(box)
+    centre = outline.center()
+    group_width, group_height = max(outline.width, min_size), max(outline.height, min_size)
+    return pya.QRectF(centre.x - group_width / 2, centre.y - group_height / 2, group_width, group_height)
+
+
+# A label that would cover an earlier one moves a line down or up, then
+# two, and so on.
+placed_labels = []
+
+
+def free_label(centre, text, pixels, name):
+    label_width = text_width(text, pixels, True) + 6
+    label_height = pixels + 6
+    for step in [0] + [sign * lines for lines in range(1, 9) for sign in (1, -1)]:
+        plate = pya.QRectF(centre.x - label_width / 2, centre.y - label_height / 2 + step * (label_height + 1),
+                           label_width, label_height)
+        if not any(plate.intersects(other) for other in placed_labels):
+            break
+    placed_labels.append(plate)
+    draw_label(plate.center(), text, pixels, name)
+
+
+def place_color(place):
+    return next((name for key, _, name in PLACES if key == place), OTHER_PLACE)
+
+
+def draw_spares(colored):
+    for name, place, _, used, box in spares:
+        if used:
+            continue
+        if colored:
+            painter.setPen(pen(SPARE_EDGE, 0.8, 160))
+            painter.setBrush(pya.QBrush(color(place_color(place))))
+            painter.drawRect(group_rect(box, 8))
+        else:
+            painter.setPen(pen(SPARE_IDLE, 1.0))
+            painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+            painter.drawRect(group_rect(box, 6))
+
+    # Groups in use go on top, each named with the cells it uses.
+    for name, place, _, used, box in spares:
+        if not used:
+            continue
+        marker = group_rect(box, 10)
+        painter.setPen(pen(SPARE_EDGE, 1.4))
+        painter.setBrush(pya.QBrush(color(SPARE_USED)))
+        painter.drawRect(marker)
+        label = name.replace("spare_", "", 1) + ": " + " ".join(spare_uses.get(name, []))
+        label_width = text_width(label, 11, True)
+        x = marker.right + 6 + label_width / 2
+        if x + label_width / 2 > width - margin:
+            x = marker.left - 6 - label_width / 2
+        free_label(pya.QPointF(x, marker.center().y), label, 11, SPARE_USED)
+
+
+def draw_nets():
+    wires, flights, terminals = {}, {}, {}
+    for fields in records.get("wire", []):
+        wires.setdefault(int(float(fields[0])), []).append((fields[1], numbers(fields[2:6])))
+    for fields in records.get("flight", []):
+        flights.setdefault(int(float(fields[0])), []).append(numbers(fields[1:5]))
+    for fields in records.get("terminal", []):
+        terminals.setdefault(int(float(fields[0])), []).append((fields[1], numbers(fields[2:4])))
+
+    layers = list(LAYER_COLORS)
+    painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+    for index, name, _, _ in signals:
+        if not wires.get(index) and not flights.get(index):
+            fail(f"net {name} has nothing to draw in {data}")
+        net_color = TEXT if by_layer else NET_COLORS[index]
+        for x0, y0, x1, y1 in flights.get(index, []):
+            line = pen(net_color, 1.4)
+            line.setStyle(pya.Qt.DashLine)
+            painter.setPen(line)
+            painter.drawLine(pya.QLineF(point(x0, y0), point(x1, y1)))
+        segments = sorted(wires.get(index, []), key=lambda wire: layers.index(wire[0]) if wire[0] in layers else 0)
+        for layer, (x0, y0, x1, y1) in segments:
+            line = pen(LAYER_COLORS.get(layer, TEXT) if by_layer else net_color, 1.8)
+            line.setCapStyle(pya.Qt.RoundCap)
+            painter.setPen(line)
+            painter.drawLine(pya.QLineF(point(x0, y0), point(x1, y1)))
+
+    labels = []
+    for index, name, _, _ in signals:
+        net_color = TEXT if by_layer else NET_COLORS[index]
+        painter.setPen(pya.QPen(pya.Qt.NoPen))
+        painter.setBrush(pya.QBrush(color(net_color)))
+        for role, (x, y) in terminals.get(index, []):
+            centre = point(x, y)
+            if role == "driver":
+                painter.setPen(pen(SPARE_EDGE, 0.8))
+                painter.drawRect(pya.QRectF(centre.x - 2.5, centre.y - 2.5, 5, 5))
+                painter.setPen(pya.QPen(pya.Qt.NoPen))
+                labels.append((pya.QPointF(centre.x - 10, centre.y - 10), str(index + 1), net_color))
+            else:
+                painter.drawEllipse(centre, 1.8, 1.8)
+    return [] if by_layer else labels
+
+
+def draw_legend(top, heading, placed):
+    draw_text(margin, top + 11, heading, 12)
+    for x, row, (symbol, name, text) in placed:
+        row += top
+        if symbol in ("line", "dash"):
+            line = pen(name, 2.0)
+            if symbol == "dash":
+                line.setStyle(pya.Qt.DashLine)
+            painter.setPen(line)
+            painter.drawLine(pya.QLineF(x, row + 6, x + 18, row + 6))
+        elif symbol == "used":
+            painter.setPen(pen(SPARE_EDGE, 1.4))
+            painter.setBrush(pya.QBrush(color(name)))
+            painter.drawRect(pya.QRectF(x + 3, row, 12, 12))
+        elif symbol == "idle":
+            painter.setPen(pen(name, 1.0))
+            painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
+            painter.drawRect(pya.QRectF(x + 4, row + 1, 10, 10))
+        elif symbol == "box":
+            painter.setPen(pen(SPARE_EDGE, 0.8, 160))
+            painter.setBrush(pya.QBrush(color(name)))
+            painter.drawRect(pya.QRectF(x + 4, row + 1, 10, 10))
+        draw_text(x + 24, row + 11, text, 12)
+
+# --------------------------------------------------------------------------
 # Picture
 # --------------------------------------------------------------------------
 
@@ -379,11 +615,21 @@ if kind == "layout":
     draw_regions(REGION, 2.0, True)
     draw_die()
     legend_density(legend_top)
-else:
+elif kind == "clock":
     draw_macros(110, False)
     draw_regions(REGION_FAINT, 1.0, False)
     draw_die()
     legend_clock(legend_top, draw_clock())
+else:
+    draw_keepout()
+    draw_macros(110, False)
+    draw_regions(REGION_FAINT, 1.0, False)
+    draw_die()
+    draw_spares(kind == "spare")
+    net_labels = draw_nets() if kind == "nets" else []
+    for centre, text, name in net_labels:
+        free_label(centre, text, 11, name)
+    draw_legend(legend_top, legend_heading, legend_placed)
 
 painter.end()
 
