@@ -247,15 +247,18 @@ SIGNOFF_BUILD := build/signoff/mlseg
 .PHONY: signoff
 
 # Every stage from synthesis to GDS, the sign-off command and the project's
-# own checks, for the base and the final revision. The final revision's flow
-# needs only the base's floorplan, so it runs beside the base's later stages
-# at its own thread count, and its sign-off follows the base's. Each part
-# runs even when an earlier one fails, and the target fails if any of them
-# did. FINAL=0 signs off the base alone.
+# own checks, for the base, the final revision and the base's stepping 1.
+# The final revision's flow needs only the base's floorplan, so it runs
+# beside the base's later stages at its own thread count, and its sign-off
+# follows the base's. The stepping starts from the base's final database
+# and runs beside the base's sign-off. Each part runs even when an earlier
+# one fails, and the target fails if any of them did. FINAL=0 leaves out
+# the final revision and METAL=0 the stepping.
 FINAL ?= 1
+METAL ?= 1
 
 signoff: floorplan
-	@status=0; final_flow=; \
+	@status=0; final_flow=; metal=; \
 	if [ "$(FINAL)" = 1 ]; then \
 	    mkdir -p $(LOGS); \
 	    echo "final-flow: running beside the base, log $(LOGS)/final_flow.log"; \
@@ -267,11 +270,19 @@ signoff: floorplan
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	if [ "$(METAL)" = 1 ]; then \
+	    echo "metal-signoff: running beside the base's sign-off, log $(LOGS)/metal_signoff.log"; \
+	    $(MAKE) --no-print-directory metal-signoff BASE_BUILD=$(BUILD) > $(LOGS)/metal_signoff.log 2>&1 & metal=$$!; \
+	fi; \
 	signoff run signoff/mlseg.toml -j $(THREADS) --out $(SIGNOFF_BUILD) || status=1; \
 	if [ -n "$$final_flow" ]; then \
 	    if wait $$final_flow; then echo "final-flow: done"; \
 	    else echo "final-flow: failed"; tail -30 $(LOGS)/final_flow.log; status=1; fi; \
 	    $(MAKE) --no-print-directory final-signoff BASE_BUILD=$(BUILD) || status=1; \
+	fi; \
+	if [ -n "$$metal" ]; then \
+	    if wait $$metal; then echo "metal-signoff: done"; \
+	    else echo "metal-signoff: failed"; tail -30 $(LOGS)/metal_signoff.log; status=1; fi; \
 	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: at least one part failed"; fi; \
 	exit $$status

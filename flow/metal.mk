@@ -54,3 +54,83 @@ metal-function: metal-src
 # The stepping is checked as revision 1, stepping 1, with the base's file list.
 metal-xcheck: metal-src
 	scripts/run_xcheck.sh $(METAL_SRC)/rtl build/verif/xcheck_metal 1 1
+
+# --------------------------------------------------------------------------
+# Synthesis of the stepping's RTL
+# --------------------------------------------------------------------------
+
+# Sign-off proves the changed netlist against this synthesis. The layout
+# itself starts from revision 1's final database.
+METAL_THREADS ?= 4
+METAL_MAKE    := $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) BASE_BUILD=$(BASE_BUILD) THREADS=$(METAL_THREADS)
+METAL_VERILOG := VERILOG_FILES="$(abspath $(METAL_RTL))"
+METAL_SYNTH_RUN = $(ORFS_MAKE) $(METAL_VERILOG) clean_synth && $(ORFS_MAKE) $(METAL_VERILOG) synth && \
+                  cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb && \
+                  cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+
+.PHONY: metal-synth metal-stage-synth metal-flow metal-stage-edit metal-stage-route metal-stage-final \
+        metal-scan-sim metal-mask-diff metal-signoff
+
+metal-synth: metal-src
+	@$(METAL_MAKE) metal-stage-synth
+
+metal-stage-synth:
+	$(call stage,synth,$(METAL_DESIGN) $(METAL_RTL) flow/config.mk,$(METAL_SYNTH_RUN))
+
+# --------------------------------------------------------------------------
+# Metal-only change
+# --------------------------------------------------------------------------
+
+# Spare groups that the change uses: the register file's group and the
+# stage 1 group below it for the register decodes and the read data, and
+# the two output-port groups nearest the label pins for the stall flag.
+METAL_GROUPS := METAL_REGS_GROUP=spare_regs_0 METAL_STATUS_GROUP=spare_stage1_2 \
+                METAL_STALL_GROUP=spare_out_2 METAL_CLEAR_GROUP=spare_out_1
+
+metal-flow: metal-synth
+	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) final
+	@$(METAL_MAKE) metal-stage-final
+	@$(METAL_MAKE) gds GDS_STAGE=final
+	@cp $(BASE_BUILD)/scan_chains.tsv $(METAL_BUILD)/scan_chains.tsv
+
+metal-stage-edit:
+	$(call stage,metal_edit,$(BASE_BUILD)/final.odb flow/metal_eco.tcl $(SETTINGS),\
+	    METAL_BASE=$(BASE_BUILD)/final.odb $(METAL_GROUPS) $(OPENROAD) flow/metal_eco.tcl)
+
+metal-stage-route: metal-stage-edit
+	$(call stage,metal_route,$(BUILD)/metal_edit.odb flow/metal_route.tcl flow/antenna.tcl $(SETTINGS),\
+	    $(OPENROAD) flow/metal_route.tcl)
+
+# The routed nets' wiring replaces theirs in the edited DEF, whose other
+# nets keep revision 1's wires, and the final stage reads the result.
+metal-stage-final: metal-stage-route
+	$(call stage,final,$(BUILD)/metal_route.odb flow/metal_splice.py flow/metal_final.tcl flow/antenna.tcl $(SETTINGS),\
+	    python3 flow/metal_splice.py $(BUILD)/metal_edit.def $(BUILD)/metal_routed.def $(BUILD)/metal_nets.txt \
+	        $(BUILD)/metal_spliced.def && mv $(BUILD)/metal_spliced.def.tmp $(BUILD)/metal_spliced.def && \
+	    $(OPENROAD) flow/metal_final.tcl)
+
+# --------------------------------------------------------------------------
+# Checks of the stepping
+# --------------------------------------------------------------------------
+
+# The change leaves the scan chains as they are, so the stepping keeps a
+# copy of the base's chain file.
+metal-scan-sim:
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(METAL_BUILD)/final.v \
+	    SCAN_CHAINS=$(METAL_BUILD)/scan_chains.tsv SCAN_BUILD=build/verif/scan_metal
+
+metal-mask-diff:
+	@$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) mask-diff MASK_OLD=$(BASE_BUILD)/final.gds \
+	    MASK_NEW=$(METAL_BUILD)/final.gds
+
+METAL_SIGNOFF_BUILD := build/signoff/mlseg_metal
+
+metal-signoff: metal-flow
+	@status=0; \
+	$(METAL_MAKE) layout-checks || status=1; \
+	$(MAKE) --no-print-directory metal-mask-diff || status=1; \
+	$(MAKE) --no-print-directory metal-scan-sim || status=1; \
+	$(MAKE) --no-print-directory metal-xcheck || status=1; \
+	signoff run $(METAL_CONFIG) -j $(METAL_THREADS) --out $(METAL_SIGNOFF_BUILD) || status=1; \
+	if [ $$status -ne 0 ]; then echo "metal-signoff: at least one part failed"; fi; \
+	exit $$status

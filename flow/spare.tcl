@@ -138,15 +138,47 @@ if {!$bus_pins} { error "no bus pins" }
 set bus_x [expr {$bus_x / $bus_pins}]
 set out_x0 [lindex [dict get $lb1 $stage_count] 0]
 
+# A group stands off its area's centre line by up to a quarter of the
+# channel, on alternate sides, because the clock tree's taps run down the
+# centre of each channel. In trial t1 the groups sat on the centre line, 69
+# clock buffers were legalized beside them, and the skew estimated at global
+# route rose from 0.57 to 1.03 ns.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set group_width 0.0
+foreach row_cells $group_rows {
+    set width 0.0
+    foreach cell $row_cells {
+        set width [expr {$width + [[$db findMaster [lindex $cell 1]] getWidth] / double($dbu) + $site_width}]
+    }
+    set group_width [expr {max($group_width, $width)}]
+}
+set group_height [expr {[llength $group_rows] * $row_height}]
+set group_offset 25.0
+
 set centres {}
 foreach area $areas {
     lassign $area place x0 y0 x1 y1
     set columns [expr {max(1, int(ceil(($x1 - $x0) / $group_pitch)))}]
     set rows    [expr {max(1, int(ceil(($y1 - $y0) / $group_pitch)))}]
+    set across_y [expr {($x1 - $x0) >= ($y1 - $y0)}]
+    if {$across_y} {
+        set offset [expr {max(0.0, min($group_offset, ($y1 - $y0 - $group_height) / 2 - 10))}]
+    } else {
+        set offset [expr {max(0.0, min($group_offset, ($x1 - $x0 - $group_width) / 2 - 10))}]
+    }
+    set index 0
     for {set row 0} {$row < $rows} {incr row} {
         for {set column 0} {$column < $columns} {incr column} {
             set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}]
             set y [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]
+            set side [expr {$index % 2 ? 1 : -1}]
+            if {$across_y && $rows == 1} {
+                set y [expr {$y + $side * $offset}]
+            } elseif {!$across_y && $columns == 1} {
+                set x [expr {$x + $side * $offset}]
+            }
+            incr index
             set name $place
             if {$place eq "spine" && $x > $out_x0} { set name out }
             lappend centres [list $name $x $y]
@@ -269,6 +301,29 @@ foreach net [$block getNets] {
     set loads [expr {[llength [$net getITerms]] - 1}]
     if {$loads > 8} { error "[$net getName] drives $loads pins" }
 }
+
+# --------------------------------------------------------------------------
+# Access to the spare outputs
+# --------------------------------------------------------------------------
+
+# An output pin of a spare cell has no net, so the router would run Metal2
+# across it, and a later metal-only change that uses the cell would have no
+# way up from the pin without moving that wire. Metal2 is therefore kept
+# clear above each unconnected output pin until the route is final
+# (flow/final.tcl removes these obstructions). The flip-flops are left out,
+# since their outputs join the scan chains.
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set reserved 0
+foreach inst $spare_cells {
+    if {[string match *_dff [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+        set box [$iterm getBBox]
+        odb::dbObstruction_create $block $metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr reserved
+    }
+}
+puts "Spare outputs kept clear on Metal2: $reserved"
 
 # Supplies are joined before the cells are marked, because global_connect
 # skips cells that may not be touched. Spare flip-flops stay free, since the

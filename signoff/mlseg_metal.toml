@@ -12,11 +12,28 @@ related_clocks = [["clk", "axi_clk"]]
 # The stepping's build folder, whose src holds the patched RTL and testbench
 [vars]
 build = "build/metal"
+base  = "build/flow"
 
 [files]
 synth = "$build/synth.v"
 odb   = "$build/final.odb"
 gds   = "$build/final.gds"
+
+# ----------------------------------------------------------------------------
+# Against revision 1
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "$base/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+reason = "stepping 1 changes the metal masks of revision 1 only: every cell, filler cells included, keeps its master, place and orientation, and the change connects spare cells that revision 1 placed"
+
+# The change reroutes the nets whose pins it changes (flow/metal_eco.tcl
+# lists them in build/metal/metal_nets.txt) and no other.
+[[goal]]
+figure = "metal_nets_rerouted"
+value  = "nets_rerouted"
+max    = 40
 
 # ----------------------------------------------------------------------------
 # Modes
