@@ -83,7 +83,7 @@ place: stitch
 	$(call stage,place,$(BUILD)/stitch.odb flow/place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/place.tcl)
 
 cts: place
-	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) flow/clock_tree.tcl $(SDC),$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,$(BUILD)/place.odb $(BUILD)/scan_chains_stitch.tsv flow/cts.tcl $(SETTINGS) flow/clock_tree.tcl $(SDC),$(OPENROAD) flow/cts.tcl)
 
 global_route: cts
 	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_route.tcl)

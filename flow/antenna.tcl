@@ -26,6 +26,27 @@ proc antenna_violators {report} {
     return $violators
 }
 
+# Placement status
+# repair_antennas makes the gates of the nets it repairs FIRM and then
+# PLACED, which unlocked three clock tree cells in r24's route stage, and
+# the lock for split buffers below must not free what was fixed before it.
+# Each cell's status is taken before either and put back afterwards. Cells
+# added in between keep the status they were given.
+proc placement_status {} {
+    set status {}
+    foreach inst [[ord::get_db_block] getInsts] { dict set status [$inst getName] [$inst getPlacementStatus] }
+    return $status
+}
+
+proc restore_placement_status {status} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $status $name] && [$inst getPlacementStatus] ne [dict get $status $name]} {
+            $inst setPlacementStatus [dict get $status $name]
+        }
+    }
+}
+
 # Diode rounds
 # A diode only helps where the router joins it to the gate below the layer
 # that carries the long run. A net that is still over the limit after a
@@ -39,7 +60,9 @@ proc diode_rounds {rounds route_arguments report} {
         puts "Antenna round $round: [dict size $violators] violating nets"
         if {![dict size $violators]} { return {} }
         set margin [expr {$round == 1 ? 0 : 20}]
+        set status [placement_status]
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $margin
+        restore_placement_status $status
         set again 0
         foreach name [dict keys $violators] {
             if {![dict exists $previous $name]} continue
@@ -89,12 +112,14 @@ proc split_antenna_nets {violators} {
 # Only the new buffers move, and only their nets are routed again.
 proc route_split_nets {violators route_arguments} {
     set block [ord::get_db_block]
+    set status [placement_status]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
     global_route -start_incremental -allow_congestion -congestion_report_file $::report_dir/congestion_antenna.rpt
     split_antenna_nets $violators
     detailed_placement
+    restore_placement_status $status
     set touched {}
     foreach inst [$block getInsts] {
         if {[string match antenna_split_* [$inst getName]]} {
@@ -103,7 +128,6 @@ proc route_split_nets {violators route_arguments} {
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
             }
         }
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
     }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -542,9 +542,10 @@ while {$removed} {
 }
 puts "Repair buffers left without a load: $dropped removed"
 
-# The chain file keeps the rows behind the reordered part, the lockup latch
-# and the axi_clk flip-flops among them.
-set file [open $build_dir/scan_chains.tsv]
+# The chain file takes the stitch stage's rows behind the reordered part, the
+# lockup latch and the axi_clk flip-flops among them, from that stage's own
+# file.
+set file [open $build_dir/scan_chains_stitch.tsv]
 set header [gets $file]
 set kept {}
 while {[gets $file line] >= 0} {

@@ -277,6 +277,7 @@ proc cell_state {inst} {
 
 proc lock_cells {} {
     set before {}
+    set ::status_before [placement_status]
     foreach inst [$::block getInsts] {
         dict set before [$inst getName] [cell_state $inst]
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
@@ -284,9 +285,15 @@ proc lock_cells {} {
     return $before
 }
 
-proc unlock_cells {} {
+# Every cell takes back the status that it had before the lock, so the clock
+# tree and other fixed cells stay fixed. A resized cell stays free like a new
+# one (release_resized).
+proc unlock_cells {before} {
     foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+        set name [$inst getName]
+        if {![dict exists $::status_before $name]} continue
+        if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus [dict get $::status_before $name]
     }
 }
 
@@ -359,7 +366,7 @@ proc route_changes {before} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net_name $net }
         }
     }
-    unlock_cells
+    unlock_cells $before
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }

@@ -317,11 +317,15 @@ global_connect
 # Chain order
 # --------------------------------------------------------------------------
 
-set out [open $build_dir/scan_chains.tsv.tmp w]
+# The clock stage stitches the chains again by clock leaf and writes
+# scan_chains.tsv, which scan-sim and the hand-off read. This order goes to a
+# file of its own, so that rerunning this stage alone cannot leave a chain
+# file that differs from the clock stage's database.
+set out [open $build_dir/scan_chains_stitch.tsv.tmp w]
 puts $out [join {chain position instance cell clock} \t]
 foreach row $order { puts $out [join $row \t] }
 close $out
-file rename -force $build_dir/scan_chains.tsv.tmp $build_dir/scan_chains.tsv
+file rename -force $build_dir/scan_chains_stitch.tsv.tmp $build_dir/scan_chains_stitch.tsv
 
 set open_pins 0
 foreach flop $flops {
