@@ -266,6 +266,7 @@ signoff: floorplan
 	fi; \
 	$(MAKE) --no-print-directory flow || status=1; \
 	$(MAKE) --no-print-directory stage-record || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory acceptance-demo || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \

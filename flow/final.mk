@@ -233,6 +233,7 @@ final-signoff: final-flow
 	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) final
 	@status=0; \
 	$(FINAL_MAKE) stage-record || status=1; \
+	$(FINAL_MAKE) spare-report || status=1; \
 	$(FINAL_RUN) acceptance-demo || status=1; \
 	$(MAKE) --no-print-directory final-layout-checks || status=1; \
 	$(MAKE) --no-print-directory final-check-floorplan COMPARE_STAGE=final || status=1; \
