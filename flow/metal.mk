@@ -101,13 +101,10 @@ metal-stage-route: metal-stage-edit
 	$(call stage,metal_route,$(BUILD)/metal_edit.odb flow/metal_route.tcl flow/antenna.tcl $(SETTINGS),\
 	    $(OPENROAD) flow/metal_route.tcl)
 
-# The routed nets' wiring replaces theirs in the edited DEF, whose other
-# nets keep revision 1's wires, and the final stage reads the result.
+# The final stage takes the routed nets' wires into the edited database, so
+# that every other net keeps revision 1's wire exactly.
 metal-stage-final: metal-stage-route
-	$(call stage,final,$(BUILD)/metal_route.odb flow/metal_splice.py flow/metal_final.tcl flow/antenna.tcl $(SETTINGS),\
-	    python3 flow/metal_splice.py $(BUILD)/metal_edit.def $(BUILD)/metal_routed.def $(BUILD)/metal_nets.txt \
-	        $(BUILD)/metal_spliced.def && mv $(BUILD)/metal_spliced.def.tmp $(BUILD)/metal_spliced.def && \
-	    $(OPENROAD) flow/metal_final.tcl)
+	$(call stage,final,$(BUILD)/metal_route.odb flow/metal_final.tcl flow/antenna.tcl $(SETTINGS),$(OPENROAD) flow/metal_final.tcl)
 
 # --------------------------------------------------------------------------
 # Checks of the stepping

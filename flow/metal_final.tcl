@@ -5,11 +5,104 @@
 source flow/settings.tcl
 source flow/antenna.tcl
 
-set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
-foreach master $sram_masters { lappend lef_files $sram_dir/lef/$master.lef }
-foreach lef $lef_files { read_lef $lef }
-read_def $build_dir/metal_spliced.def
-source $platform_dir/setRC.tcl
+read_stage metal_edit
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+# --------------------------------------------------------------------------
+# Wires of the changed nets
+# --------------------------------------------------------------------------
+
+# The changed nets take their wiring from the route session's DEF. The
+# database itself is revision 1's with the edits, so every other net keeps
+# its wire exactly. A routing statement is a layer, points, vias and
+# rectangles, which the encoder takes in the same order.
+proc net_entries {path names} {
+    set entries {}
+    set file [open $path]
+    set inside 0
+    set entry ""
+    while {[gets $file line] >= 0} {
+        set text [string trim $line]
+        if {[string match "NETS *" $text]} { set inside 1; continue }
+        if {$text eq "END NETS"} break
+        if {!$inside} continue
+        append entry " " $text
+        if {[string index $text end] eq ";"} {
+            regexp {^\s*-\s+(\S+)} $entry -> name
+            if {[lsearch -exact $names $name] >= 0} { dict set entries $name $entry }
+            set entry ""
+        }
+    }
+    close $file
+    return $entries
+}
+
+proc encode_wire {net entry} {
+    set start [string first "+ ROUTED" $entry]
+    if {$start < 0} { error "[$net getName] has no wiring in the route's DEF" }
+    set text [string range $entry [expr {$start + 8}] end]
+    set text [string map {"(" " ( " ")" " ) " ";" " "} $text]
+    set wire    [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set tokens [regexp -all -inline {\S+} $text]
+    set count [llength $tokens]
+    set index 0
+    set started 0
+    while {$index < $count} {
+        set token [lindex $tokens $index]
+        if {$token eq "NEW" || !$started} {
+            if {$token eq "NEW"} { incr index }
+            set layer [$::tech findLayer [lindex $tokens $index]]
+            if {$layer eq "NULL"} { error "[$net getName]: no layer [lindex $tokens $index]" }
+            $encoder newPath $layer ROUTED
+            set started 1
+            set x ""
+            set y ""
+            incr index
+        } elseif {$token eq "("} {
+            set close [lsearch -start $index -exact $tokens ")"]
+            set values [lrange $tokens [expr {$index + 1}] [expr {$close - 1}]]
+            if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
+            if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
+            if {[llength $values] == 3} {
+                $encoder addPoint $x $y [lindex $values 2]
+            } else {
+                $encoder addPoint $x $y
+            }
+            set index [expr {$close + 1}]
+        } elseif {$token eq "RECT"} {
+            lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x0 y0 x1 y1
+            $encoder addRect $x0 $y0 $x1 $y1
+            incr index 7
+        } else {
+            set via [$::tech findVia $token]
+            if {$via ne "NULL"} {
+                $encoder addTechVia $via
+            } else {
+                set via [$::block findVia $token]
+                if {$via eq "NULL"} { error "[$net getName]: unknown token $token in its wiring" }
+                $encoder addVia $via
+            }
+            incr index
+        }
+    }
+    $encoder end
+}
+
+set file [open $build_dir/metal_nets.txt]
+set changed [split [string trim [read $file]] \n]
+close $file
+set entries [net_entries $build_dir/metal_routed.def $changed]
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "changed net $name not found" }
+    if {[$net getWire] ne "NULL"} { error "changed net $name already has a wire" }
+    if {![dict exists $entries $name]} { error "changed net $name is not in the route's DEF" }
+    encode_wire $net [dict get $entries $name]
+}
+puts "Wires taken from the route: [llength $changed] nets"
 
 # No cell was added or moved, so the filler cells of revision 1 still fill
 # every gap.
@@ -26,6 +119,11 @@ file mkdir $report_dir
 set antenna_nets [dict keys [antenna_violators $report_dir/metal_antennas.rpt]]
 puts "Antenna violations: [llength $antenna_nets] nets $antenna_nets"
 if {[llength $antenna_nets]} { error "antenna violations on [llength $antenna_nets] nets, see $report_dir/metal_antennas.rpt" }
+
+# The database goes out before extraction, which drops the router's
+# patches and would make every net read as rerouted.
+write_stage final
+write_verilog $build_dir/final.v
 
 set ::clock_tree_built 1
 read_constraints
@@ -47,6 +145,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 report_cell_kinds
 report_design_area
-
-write_stage final
-write_verilog $build_dir/final.v

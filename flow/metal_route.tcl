@@ -28,8 +28,8 @@ close $file
 # made special for the route, with its shapes copied into special wires,
 # which the router treats as fixed. The router drops the regular wires of
 # special nets when it writes its result, so only the routed nets' wiring
-# is taken from this session and spliced into the edited DEF
-# (flow/metal_splice.py).
+# is taken from this session, through a DEF, into the edited database
+# (flow/metal_final.tcl).
 proc wire_shapes {wire} {
     set shapes {}
     set paths [odb::dbWirePathItr]
