@@ -26,6 +26,12 @@ after each register-file reset. ``STATUS`` bit 3, ``LABEL_STALL``, records
 that the label port held a label that was not taken, and a write of 1 to it
 clears it (interface description, section 3.1).
 
+Both revisions hold 46 spare groups of 13 cells for metal-only fixes
+(specification, section 11.6). Stepping 1 uses 20 cells of four groups
+(``spare_regs_0``, ``spare_stage1_2``, ``spare_out_1`` and ``spare_out_2``),
+so 42 full groups and the unused cells of those four remain for a later
+stepping. Its GDS differs from revision 1's in metal and via layers only.
+
 2 Outline and keep-out
 ======================
 

@@ -775,6 +775,69 @@ supply on the placed grid of run r09, so a quarter of the pins leaves ample
 margin; sign-off read 0.10% for the whole block (run r13). Signals and clocks use
 Metal1 to Metal5.
 
+11.6 Spare cells
+----------------
+
+A late fix of a revision whose base layers are committed is made in metal
+only, from spare cells that the layout already holds. Both revisions carry 46
+groups of 13 cells. A group holds one cell of each function that a fix of
+this design has needed so far (an inverted or reset value, a new decode, a
+status bit and its read path), two tie cells for their inputs and two diodes,
+as the table below gives.
+
+===================  ======================  ======  ============================================
+Kind                 Cell                    Count   Use
+===================  ======================  ======  ============================================
+``inv0``, ``inv1``   ``sg13g2_inv_2``        2       inversion, a reset value turned round
+``nand2``            ``sg13g2_nand2_2``      1       decode
+``nor2``             ``sg13g2_nor2_2``       1       decode
+``aoi21``            ``sg13g2_a21oi_2``      1       a term added to a register's next value
+``mux2``             ``sg13g2_mux2_2``       1       select, or a gate of two inputs
+``xnor2``            ``sg13g2_xnor2_1``      1       compare, or an inverter with one input tied
+``buf``              ``sg13g2_buf_4``        1       repeater on a long new net
+``dff``              ``sg13g2_sdfrbpq_1``    1       new state on ``clk``
+``tie0``, ``tie1``   ``sg13g2_tielo``        2       inputs, eight pins each
+``diode0``,          ``sg13g2_antennanp``    2       antenna repair, since a metal-only change
+``diode1``                                           cannot add a diode
+===================  ======================  ======  ============================================
+
+Each instance is named ``spare_<place>_<n>_<kind>``. The inputs of a group
+are tied low through its own tie cells, never to a rail. The flip-flop's clock
+pin is on ``clk`` and its reset on the core reset behind the test-mode
+bypass, so the clock tree treats it as a register and using it needs no tree
+change, and it sits in a scan chain, so that a flip-flop that a fix uses is
+tested. Its input is tied low until then.
+
+The groups are inserted before global placement as fixed cells, so that
+placement, the clock tree and the grid see them. In every free area (each
+stage channel, the spine, the table tile's channels and the room east of
+them, and the input area above the keep-out) they stand on a grid of at most
+210 um, which leaves no point of a channel farther than about 130 um from a
+group. A group stands 25 um off the centre line of its channel, on alternate
+sides, because the clock tree's taps run down that line. The spine's groups
+east of stage 5's west line buffer serve the output port, and the group
+nearest the bus pins serves the register file. The table below gives the
+count of each place.
+
+==============================  ======
+Place                           Groups
+==============================  ======
+Stage channels (``stage1`` to   19
+``stage5``)
+Register file (``regs``)        1
+Spine (``spine``)               7
+Output port (``out``)           3
+Table tile (``table``)          7
+Statistics (``stats``)          6
+Input area (``input``)          3
+==============================  ======
+
+The groups take 598 cells and 8,680 um2. The router sees Metal2 closed above
+every unused spare output until the final stage, because a wire across such
+a pin would leave a later change no way up from it. ``make spare-report``
+gives, from a database, the groups and cells by kind and area and the
+distance from every standard cell and register to the nearest full group.
+
 12 Stepping 1 of revision 1
 ===========================
 
@@ -816,7 +879,7 @@ row, at least one row later.
 seen from the bus are in the interface description, section 3.1.
 
 The clear request is decoded straight from the register file's commit,
-without a register, because no spare ``axi_clk`` flip-flop was left. It is
+without a register, because every spare flip-flop is clocked by ``clk``. It is
 high for the whole commit cycle of the write, which spans two ``clk`` cycles.
 The flag keeps a copy of the request from the previous ``clk`` edge, as the
 protocol error flag does, and is cleared only at the first edge that sees the
@@ -824,3 +887,33 @@ request. That is the ``clk`` edge halfway through the commit cycle, one
 ``clk`` period before the edge at which ``s_axi_bvalid`` rises. A stall
 sampled at that edge sets the flag again. The flag is reset by the core reset
 alone.
+
+12.3 Metal-only implementation
+------------------------------
+
+The stepping is built on revision 1's final database by ``make metal-flow``.
+No cell is added, moved, resized or removed. Four spare groups carry the
+change, as the table below gives, and the register file's bit 0 of
+``MIN_RUN`` is stored inverted, so that its reset to 0 reads 3 through two
+XNOR cells, each with one input on its group's tie.
+
+==================  ======================================================
+Group               Function
+==================  ======================================================
+``spare_regs_0``    ``ID`` bit 12, the ``MIN_RUN`` input inversion, the
+                    ``STATUS`` write decode
+``spare_stage1_2``  the clear request, the ``STATUS`` bit 3 read path, the
+                    ``MIN_RUN`` output inversion
+``spare_out_2``     the stall term and ``LABEL_STALL`` (its flip-flop)
+``spare_out_1``     the clear's first-edge copy (its flip-flop)
+==================  ======================================================
+
+The stall term takes ``lbl_valid`` and ``lbl_ready`` from the port nets at
+the east edge. Only the nets whose pins the change touches lose their wires
+(40 nets, the tie nets of the used inputs among them). They are routed again
+with every other net held as fixed special wiring, so that no other wire
+moves, and their wires are then written into revision 1's database.
+Sign-off judges the stepping against its own RTL, with base layers, ports,
+pins, pin order and outline frozen against revision 1, and ``make
+mask-diff`` compares the two GDS files layer by layer.
+
