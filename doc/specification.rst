@@ -832,9 +832,9 @@ Statistics (``stats``)          6
 Input area (``input``)          3
 ==============================  ======
 
-The groups take 598 cells and 8,680 um2. The router sees Metal2 closed above
-every unused spare output until the final stage, because a wire across such
-a pin would leave a later change no way up from it. ``make spare-report``
+The groups take 598 cells and 8,680 um2. An unused spare output has no net,
+so the router may run Metal2 across it, and a later change passes over a
+cell whose output is crossed that way. ``make spare-report``
 gives, from a database, the groups and cells by kind and area and the
 distance from every standard cell and register to the nearest full group.
 
@@ -892,25 +892,31 @@ alone.
 ------------------------------
 
 The stepping is built on revision 1's final database by ``make metal-flow``.
-No cell is added, moved, resized or removed. Four spare groups carry the
-change, as the table below gives, and the register file's bit 0 of
-``MIN_RUN`` is stored inverted, so that its reset to 0 reads 3 through two
-XNOR cells, each with one input on its group's tie.
+No cell is added, moved, resized or removed. Spare groups beside the
+register file and the label pins carry the change, and the register file's bit 0 of ``MIN_RUN`` is stored inverted, so
+that its reset to 0 reads 3 through two XNOR cells, each with one input on
+its group's tie. Each function takes the first free cell of its kind from a
+list of groups, as the table below gives. A cell is free when another net's
+Metal2 leaves a via's width of its output pin open.
 
-==================  ======================================================
-Group               Function
-==================  ======================================================
-``spare_regs_0``    ``ID`` bit 12, the ``MIN_RUN`` input inversion, the
-                    ``STATUS`` write decode
-``spare_stage1_2``  the clear request, the ``STATUS`` bit 3 read path, the
-                    ``MIN_RUN`` output inversion
-``spare_out_2``     the stall term and ``LABEL_STALL`` (its flip-flop)
-``spare_out_1``     the clear's first-edge copy (its flip-flop)
-==================  ======================================================
+================  ======================================  ===========================================
+Function          Groups, in order                        Cells
+================  ======================================  ===========================================
+Register decodes  ``spare_regs_0``, ``spare_stage1_2``,   ``ID`` bit 12 (AOI21, inverter), ``STATUS``
+                  ``spare_stage1_1``, ``spare_stage1_0``  write decode (NOR2, NAND2, inverter),
+                                                          ``MIN_RUN`` input (XNOR2)
+Read path         ``spare_stage1_2``, ``spare_regs_0``,   clear request (NOR2), bit 3 read (NAND2,
+                  ``spare_stage1_1``, ``spare_stage1_0``  two inverters, AOI21), ``MIN_RUN`` output
+                                                          (XNOR2)
+Stall flag        ``spare_out_2``, ``spare_out_1``,       stall term (inverter, NOR2), next value
+                  ``spare_out_0``                         (AOI21, inverter), flip-flop
+Clear copy        ``spare_out_1``, ``spare_out_2``,       flip-flop, inverter, NAND2
+                  ``spare_out_0``
+================  ======================================  ===========================================
 
 The stall term takes ``lbl_valid`` and ``lbl_ready`` from the port nets at
-the east edge. Only the nets whose pins the change touches lose their wires
-(40 nets, the tie nets of the used inputs among them). They are routed again
+the east edge. Only the nets whose pins the change touches lose their wires,
+the tie nets of the used inputs among them. They are routed again
 with every other net held as fixed special wiring, so that no other wire
 moves, and their wires are then written into revision 1's database.
 Sign-off judges the stepping against its own RTL, with base layers, ports,

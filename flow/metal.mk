@@ -81,11 +81,14 @@ metal-stage-synth:
 # Metal-only change
 # --------------------------------------------------------------------------
 
-# Spare groups that the change uses: the register file's group and the
-# stage 1 group below it for the register decodes and the read data, and
-# the two output-port groups nearest the label pins for the stall flag.
-METAL_GROUPS := METAL_REGS_GROUP=spare_regs_0 METAL_STATUS_GROUP=spare_stage1_2 \
-                METAL_STALL_GROUP=spare_out_2 METAL_CLEAR_GROUP=spare_out_1
+# Spare groups that the change draws on, each list in order of preference:
+# the register file's group and the stage 1 groups below it for the register
+# decodes and the read data, and the output-port groups nearest the label
+# pins for the stall flag.
+METAL_GROUPS := METAL_REGS_GROUPS="spare_regs_0 spare_stage1_2 spare_stage1_1 spare_stage1_0" \
+                METAL_STATUS_GROUPS="spare_stage1_2 spare_regs_0 spare_stage1_1 spare_stage1_0" \
+                METAL_STALL_GROUPS="spare_out_2 spare_out_1 spare_out_0" \
+                METAL_CLEAR_GROUPS="spare_out_1 spare_out_2 spare_out_0"
 
 metal-flow: metal-synth
 	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) final
@@ -129,5 +132,9 @@ metal-signoff: metal-flow
 	$(MAKE) --no-print-directory metal-scan-sim || status=1; \
 	$(MAKE) --no-print-directory metal-xcheck || status=1; \
 	signoff run $(METAL_CONFIG) -j $(METAL_THREADS) --out $(METAL_SIGNOFF_BUILD) || status=1; \
+	rerouted=$$(python3 -c 'import json, sys; print(int(json.load(open(sys.argv[1]))["figures"]["nets_rerouted"]))' \
+	    $(METAL_SIGNOFF_BUILD)/report.json) && changed=$$(grep -c . $(METAL_BUILD)/metal_nets.txt) && \
+	    echo "metal-signoff: sign-off counts $$rerouted nets rerouted, the change $$changed" && \
+	    [ "$$rerouted" -eq "$$changed" ] || { echo "metal-signoff: nets rerouted beyond the change"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "metal-signoff: at least one part failed"; fi; \
 	exit $$status

@@ -97,27 +97,123 @@ set label_valid  [port_net lbl_valid]
 set label_ready  [port_net lbl_ready]
 
 # --------------------------------------------------------------------------
-# Spare groups
+# Spare cells
 # --------------------------------------------------------------------------
 
-set stall_group  $::env(METAL_STALL_GROUP)
-set clear_group  $::env(METAL_CLEAR_GROUP)
-set regs_group   $::env(METAL_REGS_GROUP)
-set status_group $::env(METAL_STATUS_GROUP)
+# A spare output has no net in revision 1, so the router was free to run
+# Metal2 across it. Metal2 runs upright, so a cell whose output pin is
+# crossed by other wires over its whole width has no way up without moving
+# one of them. Such cells are found from the wires and passed over. A role
+# takes the first free cell of its kind from its groups, in the order given.
+set dbu       [$block getDbUnitsPerMicron]
+set bin_size  [expr {10 * $dbu}]
+set spacing   [expr {round(0.21 * $dbu)}]
+set via_width [expr {round(0.38 * $dbu)}]
+set output_bins {}
+set output_pins {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match *_dff [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        set pin [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict set output_pins [$inst getName] $pin
+        for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
+                dict lappend output_bins $bx,$by $pin
+            }
+        }
+    }
+}
+
+# Wires over each spare output, as x spans widened by the spacing rule. The
+# groups' tie nets are left out, since a tie net that reaches a used cell
+# is routed again with the change.
+set crossings {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [string match spare_* [$net getName]]} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    while {[$paths getNextPath $path]} {
+        set item [odb::dbWirePathShape]
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] ne "Metal2"} continue
+            set x0 [expr {[$shape xMin] - $spacing}]
+            set y0 [expr {[$shape yMin] - $spacing}]
+            set x1 [expr {[$shape xMax] + $spacing}]
+            set y1 [expr {[$shape yMax] + $spacing}]
+            for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+                for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+                    if {![dict exists $output_bins $bx,$by]} continue
+                    foreach pin [dict get $output_bins $bx,$by] {
+                        lassign $pin name px0 py0 px1 py1
+                        if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+                            dict lappend crossings $name [list $x0 $x1 [$net getName]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+
+# A pin is covered when no gap of a via's width is left across it.
+set covered {}
+dict for {name spans} $crossings {
+    lassign [dict get $output_pins $name] - px0 - px1
+    set edge $px0
+    set widest 0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x0 x1
+        set widest [expr {max($widest, min($x0, $px1) - $edge)}]
+        set edge [expr {max($edge, $x1)}]
+    }
+    set widest [expr {max($widest, $px1 - $edge)}]
+    if {$widest < $via_width} { dict set covered $name [lsort -unique [lmap span $spans { lindex $span 2 }]] }
+}
+puts "Spare outputs covered by other wires: [dict size $covered] of [dict size $output_pins]"
+
+set taken {}
+proc take {groups kind} {
+    set kinds [expr {$kind eq "inv" ? {inv0 inv1} : [list $kind]}]
+    foreach group $groups {
+        foreach each $kinds {
+            set name ${group}_$each
+            if {[lsearch -exact $::taken $name] >= 0} continue
+            find_inst $name
+            if {[dict exists $::covered $name]} {
+                puts "Spare $name passed over: [dict get $::covered $name] covers its output"
+                continue
+            }
+            lappend ::taken $name
+            return $name
+        }
+    }
+    error "no free $kind in $groups"
+}
+
+set regs_groups   $::env(METAL_REGS_GROUPS)
+set status_groups $::env(METAL_STATUS_GROUPS)
+set stall_groups  $::env(METAL_STALL_GROUPS)
+set clear_groups  $::env(METAL_CLEAR_GROUPS)
 
 # --------------------------------------------------------------------------
 # ID stepping field
 # --------------------------------------------------------------------------
 
 # ID bit 12 reads 1: the read data's next value gains load AND id select.
+set id_aoi [take $regs_groups aoi21]
+set id_inv [take $regs_groups inv]
 set rdata12_next_n [new_net metal_rdata12_next_n]
 set rdata12_new    [new_net metal_rdata12_next]
-hook ${regs_group}_aoi21 A1 $read_load
-hook ${regs_group}_aoi21 A2 $select_id
-hook ${regs_group}_aoi21 B1 $rdata12_next
-hook ${regs_group}_aoi21 Y  $rdata12_next_n
-hook ${regs_group}_inv1  A  $rdata12_next_n
-hook ${regs_group}_inv1  Y  $rdata12_new
+hook $id_aoi A1 $read_load
+hook $id_aoi A2 $select_id
+hook $id_aoi B1 $rdata12_next
+hook $id_aoi Y  $rdata12_next_n
+hook $id_inv  A  $rdata12_next_n
+hook $id_inv  Y  $rdata12_new
 hook $rdata12_flop D $rdata12_new
 
 # --------------------------------------------------------------------------
@@ -127,10 +223,12 @@ hook $rdata12_flop D $rdata12_new
 # The flip-flop holds bit 0 inverted, so that its reset to 0 reads 1. An
 # XNOR with one input on its group's tie serves as each inverter. The scan
 # chain stays on the flip-flop's own output.
+set min_run_in  [take $regs_groups xnor2]
+set min_run_out [take $status_groups xnor2]
 set min_run_stored [new_net metal_min_run_stored]
 set min_run_value  [new_net metal_min_run_value]
-hook ${regs_group}_xnor2 A $min_run_next
-hook ${regs_group}_xnor2 Y $min_run_stored
+hook $min_run_in A $min_run_next
+hook $min_run_in Y $min_run_stored
 hook $min_run_flop D $min_run_stored
 
 foreach iterm [$min_run_raw getITerms] {
@@ -139,29 +237,33 @@ foreach iterm [$min_run_raw getITerms] {
     set pin  [[$iterm getMTerm] getName]
     hook [$load getName] $pin $min_run_value
 }
-hook ${status_group}_xnor2 A $min_run_raw
-hook ${status_group}_xnor2 Y $min_run_value
+hook $min_run_out A $min_run_raw
+hook $min_run_out Y $min_run_value
 
 # --------------------------------------------------------------------------
 # LABEL_STALL clear request
 # --------------------------------------------------------------------------
 
 # stall_clear = write to STATUS, byte 0 strobed, data bit 3 set
+set decode_nor  [take $regs_groups nor2]
+set decode_nand [take $regs_groups nand2]
+set data3_inv   [take $regs_groups inv]
+set clear_nor   [take $status_groups nor2]
 set status_index   [new_net metal_status_index]
 set status_write_n [new_net metal_status_write_n]
 set write_data3_n  [new_net metal_write_data3_n]
 set stall_clear    [new_net metal_stall_clear]
-hook ${regs_group}_nor2  A $write_index2_n
-hook ${regs_group}_nor2  B $write_other_n
-hook ${regs_group}_nor2  Y $status_index
-hook ${regs_group}_nand2 A $status_index
-hook ${regs_group}_nand2 B $write_commit0
-hook ${regs_group}_nand2 Y $status_write_n
-hook ${regs_group}_inv0  A $write_data3
-hook ${regs_group}_inv0  Y $write_data3_n
-hook ${status_group}_nor2 A $status_write_n
-hook ${status_group}_nor2 B $write_data3_n
-hook ${status_group}_nor2 Y $stall_clear
+hook $decode_nor  A $write_index2_n
+hook $decode_nor  B $write_other_n
+hook $decode_nor  Y $status_index
+hook $decode_nand A $status_index
+hook $decode_nand B $write_commit0
+hook $decode_nand Y $status_write_n
+hook $data3_inv  A $write_data3
+hook $data3_inv  Y $write_data3_n
+hook $clear_nor A $status_write_n
+hook $clear_nor B $write_data3_n
+hook $clear_nor Y $stall_clear
 
 # --------------------------------------------------------------------------
 # LABEL_STALL flag
@@ -169,8 +271,16 @@ hook ${status_group}_nor2 Y $stall_clear
 
 # seen <= stall_clear
 # stall_flag <= stall | (stall_flag & ~(stall_clear & ~seen))
-set clear_seen   [pin_net ${clear_group}_dff Q]
-set stall_flag   [pin_net ${stall_group}_dff Q]
+set flag_flop [take $stall_groups dff]
+set valid_inv [take $stall_groups inv]
+set stall_nor [take $stall_groups nor2]
+set flag_aoi  [take $stall_groups aoi21]
+set flag_inv  [take $stall_groups inv]
+set seen_flop [take $clear_groups dff]
+set seen_inv  [take $clear_groups inv]
+set keep_nand [take $clear_groups nand2]
+set clear_seen   [pin_net $seen_flop Q]
+set stall_flag   [pin_net $flag_flop Q]
 set clear_seen_n [new_net metal_clear_seen_n]
 set clear_keep   [new_net metal_clear_keep]
 set label_valid_n [new_net metal_label_valid_n]
@@ -180,46 +290,50 @@ set flag_next    [new_net metal_stall_flag_next]
 touch $clear_seen
 touch $stall_flag
 
-hook ${clear_group}_dff   D $stall_clear
-hook ${clear_group}_inv0  A $clear_seen
-hook ${clear_group}_inv0  Y $clear_seen_n
-hook ${clear_group}_nand2 A $stall_clear
-hook ${clear_group}_nand2 B $clear_seen_n
-hook ${clear_group}_nand2 Y $clear_keep
+hook $seen_flop   D $stall_clear
+hook $seen_inv  A $clear_seen
+hook $seen_inv  Y $clear_seen_n
+hook $keep_nand A $stall_clear
+hook $keep_nand B $clear_seen_n
+hook $keep_nand Y $clear_keep
 
-hook ${stall_group}_inv0  A $label_valid
-hook ${stall_group}_inv0  Y $label_valid_n
-hook ${stall_group}_nor2  A $label_valid_n
-hook ${stall_group}_nor2  B $label_ready
-hook ${stall_group}_nor2  Y $label_stall
-hook ${stall_group}_aoi21 A1 $stall_flag
-hook ${stall_group}_aoi21 A2 $clear_keep
-hook ${stall_group}_aoi21 B1 $label_stall
-hook ${stall_group}_aoi21 Y  $flag_next_n
-hook ${stall_group}_inv1  A  $flag_next_n
-hook ${stall_group}_inv1  Y  $flag_next
-hook ${stall_group}_dff   D  $flag_next
+hook $valid_inv  A $label_valid
+hook $valid_inv  Y $label_valid_n
+hook $stall_nor  A $label_valid_n
+hook $stall_nor  B $label_ready
+hook $stall_nor  Y $label_stall
+hook $flag_aoi A1 $stall_flag
+hook $flag_aoi A2 $clear_keep
+hook $flag_aoi B1 $label_stall
+hook $flag_aoi Y  $flag_next_n
+hook $flag_inv  A  $flag_next_n
+hook $flag_inv  Y  $flag_next
+hook $flag_flop   D  $flag_next
 
 # --------------------------------------------------------------------------
 # STATUS bit 3 read
 # --------------------------------------------------------------------------
 
 # The read data's next value gains load AND STATUS select AND flag.
+set read_nand  [take $status_groups nand2]
+set read_inv   [take $status_groups inv]
+set rdata3_aoi [take $status_groups aoi21]
+set rdata3_inv [take $status_groups inv]
 set status_flag_n [new_net metal_status_flag_n]
 set status_flag   [new_net metal_status_flag]
 set rdata3_next_n [new_net metal_rdata3_next_n]
 set rdata3_new    [new_net metal_rdata3_next]
-hook ${status_group}_nand2 A $select_status
-hook ${status_group}_nand2 B $stall_flag
-hook ${status_group}_nand2 Y $status_flag_n
-hook ${status_group}_inv0  A $status_flag_n
-hook ${status_group}_inv0  Y $status_flag
-hook ${status_group}_aoi21 A1 $read_load
-hook ${status_group}_aoi21 A2 $status_flag
-hook ${status_group}_aoi21 B1 $rdata3_next
-hook ${status_group}_aoi21 Y  $rdata3_next_n
-hook ${status_group}_inv1  A  $rdata3_next_n
-hook ${status_group}_inv1  Y  $rdata3_new
+hook $read_nand A $select_status
+hook $read_nand B $stall_flag
+hook $read_nand Y $status_flag_n
+hook $read_inv  A $status_flag_n
+hook $read_inv  Y $status_flag
+hook $rdata3_aoi A1 $read_load
+hook $rdata3_aoi A2 $status_flag
+hook $rdata3_aoi B1 $rdata3_next
+hook $rdata3_aoi Y  $rdata3_next_n
+hook $rdata3_inv  A  $rdata3_next_n
+hook $rdata3_inv  Y  $rdata3_new
 hook $rdata3_flop D $rdata3_new
 
 # --------------------------------------------------------------------------

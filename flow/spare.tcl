@@ -302,29 +302,6 @@ foreach net [$block getNets] {
     if {$loads > 8} { error "[$net getName] drives $loads pins" }
 }
 
-# --------------------------------------------------------------------------
-# Access to the spare outputs
-# --------------------------------------------------------------------------
-
-# An output pin of a spare cell has no net, so the router would run Metal2
-# across it, and a later metal-only change that uses the cell would have no
-# way up from the pin without moving that wire. Metal2 is therefore kept
-# clear above each unconnected output pin until the route is final
-# (flow/final.tcl removes these obstructions). The flip-flops are left out,
-# since their outputs join the scan chains.
-set metal2 [[[ord::get_db] getTech] findLayer Metal2]
-set reserved 0
-foreach inst $spare_cells {
-    if {[string match *_dff [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
-        set box [$iterm getBBox]
-        odb::dbObstruction_create $block $metal2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        incr reserved
-    }
-}
-puts "Spare outputs kept clear on Metal2: $reserved"
-
 # Supplies are joined before the cells are marked, because global_connect
 # skips cells that may not be touched. Spare flip-flops stay free, since the
 # tree builder stops on a clock sink that may not be touched.

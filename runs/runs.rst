@@ -264,6 +264,26 @@ stage does not give.
      - as r24
      - 0 (both revisions)
      - 570,966
+   * - r26
+     - ``12e40c2``
+     - both revisions signed off but the record (trial t1, spare groups on the channels' centre lines)
+     - 2,075 x 1,445 die
+     - +0.196
+     - 0
+     - +0.061
+     - 105 over line buffers, 0 elsewhere
+     - 0 (both revisions)
+     - 584,779
+   * - r27
+     - ``fc20509``
+     - detailed route, stopped (trial t2, groups 25 um off the centre lines)
+     - 2,075 x 1,445 die
+     - +0.084 (global route)
+     - 0
+     - +0.166 (global route)
+     - 105 over line buffers, 0 elsewhere
+     - --
+     - --
 
 Records:
 
@@ -280,3 +300,4 @@ Records:
 * ``r15_r16_signoff.rst``: ``make signoff`` of both revisions, base signed off
 * ``r17_r21_release.rst``: rebuild of release 1.0, antenna and hold closure, release 1.0.1
 * ``r22_r23_clock_trials.rst``: clock tree trials, stage 2's density guide, release 1.1 (r24)
+* ``r26_r28_spare_cells.rst``: spare cells, the metal-only stepping and release 1.2

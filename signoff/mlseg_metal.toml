@@ -28,13 +28,6 @@ start  = "$base/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
 reason = "stepping 1 changes the metal masks of revision 1 only: every cell, filler cells included, keeps its master, place and orientation, and the change connects spare cells that revision 1 placed"
 
-# The change reroutes the nets whose pins it changes (flow/metal_eco.tcl
-# lists them in build/metal/metal_nets.txt) and no other.
-[[goal]]
-figure = "metal_nets_rerouted"
-value  = "nets_rerouted"
-max    = 40
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
