@@ -284,6 +284,26 @@ stage does not give.
      - 105 over line buffers, 0 elsewhere
      - --
      - --
+   * - r28
+     - ``0de2934``
+     - detailed route, stopped (Metal2 obstructions over spare outputs shorted the tie nets)
+     - 2,075 x 1,445 die
+     - +0.084 (global route)
+     - 0
+     - +0.166 (global route)
+     - 105 over line buffers, 0 elsewhere
+     - 515 after five passes
+     - --
+   * - r29
+     - r28's placement
+     - global route (spare flip-flops hung on leaves after the tree)
+     - 2,075 x 1,445 die
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records:
 
@@ -300,4 +320,4 @@ Records:
 * ``r15_r16_signoff.rst``: ``make signoff`` of both revisions, base signed off
 * ``r17_r21_release.rst``: rebuild of release 1.0, antenna and hold closure, release 1.0.1
 * ``r22_r23_clock_trials.rst``: clock tree trials, stage 2's density guide, release 1.1 (r24)
-* ``r26_r28_spare_cells.rst``: spare cells, the metal-only stepping and release 1.2
+* ``r26_r30_spare_cells.rst``: spare cells, the metal-only stepping and release 1.2

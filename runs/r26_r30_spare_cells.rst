@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r26_r28_spare_cells.rst : spare cells and the metal-only stepping
+.. r26_r30_spare_cells.rst : spare cells and the metal-only stepping
 .. ==========================================================================
 
 =====================================================
-r26 to r28 Spare Cells and the Metal-Only Stepping
+r26 to r30 Spare Cells and the Metal-Only Stepping
 =====================================================
 
 1 Plan
@@ -59,26 +59,45 @@ down the centre of each channel, where the groups stood, and legalization
 had pushed them aside. Standard-cell area rose by 13,813 um2, of which 8,680
 are the spares and 3,496 hold cells.
 
-3 Trial r27 (t2)
-================
+3 Trials r27 to r29
+===================
 
 Run r27, a clean clone of ``fc20509``, moved each group 25 um off the centre
 line on alternate sides and kept Metal2 clear above every unused spare
-output. It was stopped in the detailed route, once the stepping's flow had
-changed. At global route the skew estimate read 0.754 ns (r26 1.025, r24
-0.567) and the stage held 751 hold cells (r26 787, r24 576).
+output, so that a later change would find a way up from each. It was stopped
+in the detailed route, once the stepping's flow had changed. Run r28, a clean
+clone of ``0de2934`` with the same base flow, repeated r27's global route
+exactly and was stopped in its detailed route: after five passes the router
+still held 515 violations, 465 of them shorts between the Metal2 obstructions
+and the groups' tie nets, which run across the outputs to reach the inputs
+beside them. The obstructions were dropped, and the stepping's change instead
+passes over any spare whose output other wires cover (section 4).
+
+Trial r29 took r28's placement and hung the spare flip-flops on the nearest
+leaf with room after the tree was built, instead of giving them to the tree
+builder as sinks. The estimate at global route came out worse, and the
+flip-flops were left to the tree builder.
+
+==============================  ============  ============  ============  ============
+Figure at global route (base)   r24 (1.1)     r26           r27, r28      r29
+==============================  ============  ============  ============  ============
+``clk`` skew, slow corner       0.567 ns      1.025 ns      0.754 ns      0.966 ns
+``clk`` skew, fast corner       0.447 ns      0.857 ns      0.651 ns      0.784 ns
+Hold cells                      576           787           751           848
+==============================  ============  ============  ============  ============
 
 4 Stepping trials on r26's database
 ===================================
 
-The stepping's change was built on r26's routed base in five trials, each
+The method was tried first on three nets of r24's routed base (m1), then
+the stepping's change was built on r26's routed base (m2 to m6), each trial
 judged by the router's violations and by sign-off's ``frozen`` check.
 
 =====  ===========================================  ==================================================
 Trial  Method                                       Outcome
 =====  ===========================================  ==================================================
-m1     changed nets rerouted in the database, no    router still at 27 to 57 violations after an hour
-       other net held                               in its first pass over the whole die; stopped
+m1     three nets of r24's base rerouted in the     router still at 27 to 57 violations after its
+       database, no other net held                  first pass over the whole die; stopped
 m2     every other net held as special wiring, in   6 violations: four shorts at spare outputs that a
        a session read from DEF                      Metal2 wire crossed, two near ``lbl_valid``'s
                                                     flip-flop, where the neighbours could not move
@@ -88,6 +107,9 @@ m4     as m3, two cells taken from other groups     clean; sign-off: ``equiv``, 
                                                     passed, but ``nets_rerouted`` read 23,622
 m5     as m4, routed in a session read from the     the router crashed in its access-point update
        database                                     after a clean route (signal 11)
+m6     as m4 with the released flow: each cell the  7 outputs found covered (the two of m3 among
+       first free one of its kind in a list of      them), 44 nets, route clean, 0 antenna
+       groups                                       violations
 =====  ===========================================  ==================================================
 
 The router drops the regular wires of special nets when it writes its
@@ -96,10 +118,12 @@ wire by wire, so sign-off counted nearly every net as rerouted. The final
 stage therefore reads revision 1's edited database and encodes into it only
 the changed nets' wires, taken from the route's DEF, and writes the database
 before extraction, which drops the router's patches. On m4's route this read
-``nets_rerouted`` 41 with ``frozen`` passing. The shorts at spare outputs are
-what the Metal2 obstructions of r27 keep away.
+``nets_rerouted`` 41 with ``frozen`` passing. The shorts at spare outputs
+are avoided by passing over every spare whose output other wires cover
+(m6), since the obstructions of r27 and r28 also kept the groups' own tie
+nets out.
 
-5 Release run r28
+5 Release run r30
 =================
 
-Run r28 is the release run (section to be completed from its reports).
+Run r30 is the release run (section to be completed from its reports).

@@ -140,7 +140,7 @@ The items below were found by the mutant runs, a review or reasoning.
 | Scan order after the tree | a scan link that setup repair had put behind a buffer is joined to the flip-flop's output again, and its buffer removed (6 in the trials); the cell column of the chain file is written by the clock stage, so a flip-flop resized later (8 in r24) keeps its old master there, which the scan simulation counts but does not fail |
 | Antenna split buffers | the last antenna remedy, a buffer before a gate, finds its pin through timing queries, which miss a pin whose name holds escaped brackets; the route stage then stops on the violation left (never reached in a release run) |
 | Spare groups and the clock tree | the tree's estimate at global route moved with every placement of the groups (skew 0.57 ns in r24, 1.03 ns with the groups on the channels' centre lines, 0.75 ns 25 um off them, 0.97 ns with the spare flip-flops hung on leaves after the tree), and hold cells and area followed it |
-| Stepping's route | the router drops the regular wires of nets that it treats as special, and stopped in its access-point update when it routed in a session read from the database, so the stage routes in a session read from DEF and writes the routed nets' wires into revision 1's database itself (runs/r26_r28_spare_cells.rst) |
+| Stepping's route | the router drops the regular wires of nets that it treats as special, and stopped in its access-point update when it routed in a session read from the database, so the stage routes in a session read from DEF and writes the routed nets' wires into revision 1's database itself (runs/r26_r30_spare_cells.rst) |
 | `LABEL_STALL` clear | the clear request is decoded from register-file flip-flops without a register and crosses to the `clk` flip-flop at the output port over about 1.7 mm of spare gates and wire; it is timed as a synchronous path of one `clk` period |
 | Stepping's testbench | a read of `STATUS` within two `clk` edges of a change of `LABEL_STALL` accepts either value of bit 3; the sweep of one stall edge round the clearing write checks every edge exactly |
 | Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures, so a rebuild is judged by its figures and checks, not by database sums |
