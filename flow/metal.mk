@@ -84,14 +84,11 @@ metal-stage-synth:
 # Spare groups that the change draws on, each list in order of preference:
 # the register file's group and the stage 1 groups below it for the register
 # decodes and the read data, and the output-port groups nearest the label
-# pins for the stall flag. Trial routes of run r30's layout found the
-# register file's own group too tight for new wires beside a neighbouring
-# net (net6708).
+# pins for the stall flag.
 METAL_GROUPS := METAL_REGS_GROUPS="spare_regs_0 spare_stage1_2 spare_stage1_1 spare_stats_0 spare_stage1_0 spare_spine_1" \
                 METAL_STATUS_GROUPS="spare_stage1_2 spare_regs_0 spare_stage1_1 spare_stats_0 spare_stage1_0 spare_spine_1" \
                 METAL_STALL_GROUPS="spare_out_2 spare_out_1 spare_out_0" \
-                METAL_CLEAR_GROUPS="spare_out_1 spare_out_2 spare_out_0" \
-                METAL_AVOID="spare_regs_0_*"
+                METAL_CLEAR_GROUPS="spare_out_1 spare_out_2 spare_out_0"
 
 metal-flow: metal-synth
 	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) final

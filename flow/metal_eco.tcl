@@ -43,7 +43,6 @@ proc new_net {name} {
 
 # Connects one pin, and counts both its old and its new net as changed. A
 # spare cell that is put to use may be touched from then on.
-set lost {}
 proc hook {name pin net} {
     set inst  [find_inst $name]
     set iterm [$inst findITerm $pin]
@@ -51,7 +50,6 @@ proc hook {name pin net} {
     if {$iterm eq "NULL"} { error "$name has no pin $pin" }
     set old [$iterm getNet]
     if {$old ne "NULL"} {
-        lappend ::lost $old
         touch $old
         $iterm disconnect
     }
@@ -179,9 +177,6 @@ dict for {name spans} $crossings {
 }
 puts "Spare outputs covered by other wires: [dict size $covered] of [dict size $output_pins]"
 
-# Cells that a trial route of this layout found too close to other wires
-set avoid [expr {[info exists ::env(METAL_AVOID)] ? $::env(METAL_AVOID) : {}}]
-
 set taken {}
 proc take {groups kind} {
     set kinds [expr {$kind eq "inv" ? {inv0 inv1 xnor2} : [list $kind]}]
@@ -190,10 +185,6 @@ proc take {groups kind} {
             set name ${group}_$each
             if {[lsearch -exact $::taken $name] >= 0} continue
             find_inst $name
-            if {[lsearch -glob $::avoid $name] >= 0} {
-                puts "Spare $name passed over: listed in METAL_AVOID"
-                continue
-            }
             if {[dict exists $::covered $name]} {
                 puts "Spare $name passed over: [dict get $::covered $name] covers its output"
                 continue
@@ -351,30 +342,19 @@ hook $rdata3_flop D $rdata3_new
 # Wires of the changed nets
 # --------------------------------------------------------------------------
 
-# A net that only gains pins keeps its wire, and the route adds a branch to
-# it. A net that loses a pin loses its whole wire, which would otherwise
-# still reach that pin.
 set changed {}
-set kept {}
 foreach net $touched {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
         error "[$net getName] is left without pins"
     }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     lappend changed [$net getName]
-    if {[$net getWire] eq "NULL"} continue
-    if {[lsearch -exact $lost $net] < 0} {
-        lappend kept [$net getName]
-    } else {
-        odb::dbWire_destroy [$net getWire]
-    }
 }
 
-foreach {file names} [list metal_nets.txt $changed metal_kept.txt $kept] {
-    set out [open $build_dir/$file w]
-    puts $out [join [lsort $names] \n]
-    close $out
-}
-puts "Changed nets: [llength $changed], [llength $kept] of them keep their wires"
+set out [open $build_dir/metal_nets.txt w]
+puts $out [join [lsort $changed] \n]
+close $out
+puts "Changed nets: [llength $changed]"
 
 write_db $build_dir/metal_edit.odb
 write_def $build_dir/metal_edit.def

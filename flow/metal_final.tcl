@@ -13,9 +13,9 @@ set tech  [[ord::get_db] getTech]
 # Wires of the changed nets
 # --------------------------------------------------------------------------
 
-# The changed nets take their wiring from the route session's DEF, and a
-# kept net adds it to its own wire. The database itself is revision 1's
-# with the edits, so every other net keeps its wire exactly. A routing statement is a layer, points, vias and
+# The changed nets take their wiring from the route session's DEF. The
+# database itself is revision 1's with the edits, so every other net keeps
+# its wire exactly. A routing statement is a layer, points, vias and
 # rectangles, which the encoder takes in the same order.
 proc net_entries {path names} {
     set entries {}
@@ -43,12 +43,9 @@ proc encode_wire {net entry} {
     if {$start < 0} { error "[$net getName] has no wiring in the route's DEF" }
     set text [string range $entry [expr {$start + 8}] end]
     set text [string map {"(" " ( " ")" " ) " ";" " "} $text]
+    set wire    [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
-    if {[$net getWire] eq "NULL"} {
-        $encoder begin [odb::dbWire_create $net]
-    } else {
-        $encoder append [$net getWire]
-    }
+    $encoder begin $wire
     set tokens [regexp -all -inline {\S+} $text]
     set count [llength $tokens]
     set index 0
@@ -97,15 +94,11 @@ proc encode_wire {net entry} {
 set file [open $build_dir/metal_nets.txt]
 set changed [split [string trim [read $file]] \n]
 close $file
-set file [open $build_dir/metal_kept.txt]
-set kept [split [string trim [read $file]] \n]
-close $file
 set entries [net_entries $build_dir/metal_routed.def $changed]
 foreach name $changed {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "changed net $name not found" }
-    set has_wire [expr {[$net getWire] ne "NULL"}]
-    if {$has_wire != ([lsearch -exact $kept $name] >= 0)} { error "changed net $name: wire and kept list disagree" }
+    if {[$net getWire] ne "NULL"} { error "changed net $name already has a wire" }
     if {![dict exists $entries $name]} { error "changed net $name is not in the route's DEF" }
     encode_wire $net [dict get $entries $name]
 }

@@ -61,19 +61,6 @@ proc hold_net {net} {
     $net clearGuides
 }
 
-# A kept net's own wire becomes fixed wiring of that net, so that the router
-# adds only the branch to its new pins.
-set file [open $build_dir/metal_kept.txt]
-set kept [split [string trim [read $file]] \n]
-close $file
-foreach name $kept {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "kept net $name has no wire" }
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes [$net getWire]] { odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE }
-    odb::dbWire_destroy [$net getWire]
-}
-
 set held {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
