@@ -27,10 +27,11 @@ that the label port held a label that was not taken, and a write of 1 to it
 clears it (interface description, section 3.1).
 
 Both revisions hold 46 spare groups of 13 cells for metal-only fixes
-(specification, section 11.6). Stepping 1 uses 20 cells of four groups
-(``spare_regs_0``, ``spare_stage1_2``, ``spare_out_1`` and ``spare_out_2``),
-so 42 full groups and the unused cells of those four remain for a later
-stepping. Its GDS differs from revision 1's in metal and via layers only.
+(specification, section 11.6). Stepping 1 draws about 20 cells from the
+groups beside the register file and the label pins (specification, section
+12.3), which leaves at least 40 full groups for a later stepping. Its layout
+is not yet signed off: on release 1.2's base the route of its changed nets
+leaves four spacing violations, so no GDS of the stepping is handed off.
 
 2 Outline and keep-out
 ======================

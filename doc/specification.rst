@@ -921,5 +921,8 @@ with every other net held as fixed special wiring, so that no other wire
 moves, and their wires are then written into revision 1's database.
 Sign-off judges the stepping against its own RTL, with base layers, ports,
 pins, pin order and outline frozen against revision 1, and ``make
-mask-diff`` compares the two GDS files layer by layer.
+mask-diff`` compares the two GDS files layer by layer. On release 1.2's
+base (run r30) the route of the changed nets still leaves four Metal2
+spacing violations at pins of the register file, so the stepping has no
+signed-off layout yet.
 

@@ -126,4 +126,38 @@ nets out.
 5 Release run r30
 =================
 
-Run r30 is the release run (section to be completed from its reports).
+Run r30 is one ``make signoff THREADS=8`` from a clean clone of ``7021e72``.
+Both revisions passed every sign-off check but the record, and the
+project's checks passed: the stage record counted 0 fixed cells moved,
+freed or removed in every stage (612 fixed from the spare stage, 2,048 from
+the clock stage), the spare report 133.7 um from the farthest register to a
+full group, the scan simulation traced all eight chains in the netlist. The
+base's figures against release 1.1 are in the table below.
+
+==============================  ============  ============
+Figure (base)                   r24 (1.1)     r30 (1.2)
+==============================  ============  ============
+Setup, slow corner              +0.387 ns     +0.096 ns
+Hold, fast corner               +0.060 ns     +0.061 ns
+Hold cells                      591           719
+``clk`` skew, slow / fast       0.455 /       0.646 /
+                                0.272 ns      0.372 ns
+Clock tree cells                1,428         1,436
+Standard-cell area              570,966 um2   581,466 um2
+Power, workload                 144.55 mW     145.13 mW
+Stage regions, highest          61.2%         63.1%
+==============================  ============  ============
+
+The stepping's stage stopped: ``no free inv in spare_stage1_2 spare_regs_0
+spare_stage1_1 spare_stage1_0``. On r30's layout 139 of 460 spare outputs
+were covered by other nets' Metal2, in stage 1's channel most of all. With a
+group's XNOR2 allowed as an inverter and more groups in the lists, the
+change was made, and its route left four Metal2 spacing violations, each
+between a rerouted register-file net and a held neighbour at the pins of
+the register file (``_14760_`` beside ``row_regions[2]``, ``_12292_`` beside
+``_12293_``, ``_12299_`` beside ``net5139``, ``metal_status_index`` beside
+``net6708``). A variant that left the tapped nets their wires and routed
+only a branch read fewer violations, but the router had left those nets'
+new pins unrouted, and it was withdrawn. The stepping therefore has no
+database, and ``make signoff`` exited 1 on it. Not run: the stepping's
+layout checks, mask difference and sign-off.

@@ -304,6 +304,16 @@ stage does not give.
      - --
      - --
      - --
+   * - r30
+     - ``7021e72``
+     - both revisions signed off but the record; stepping's stage stopped (no free inverter)
+     - 2,075 x 1,445 die
+     - +0.096
+     - 0
+     - +0.061
+     - 115 over line buffers, 0 elsewhere; final revision 4 elsewhere (5 tracks)
+     - 0 (both revisions)
+     - 581,466
 
 Records:
 

@@ -8,119 +8,105 @@ block's class, its region's depth bit and its region's two layer vectors to
 the interpolator. It is one flat hardened block in IHP SG13G2 at 115 MHz, with
 14 SRAM macros.
 
-![Base revision of release 1.1: macros, stage regions and cell density](runs/layout.png)
+![Base revision of release 1.2 (run r30): macros, stage regions and cell density](runs/layout.png)
 
 ## Status
 
-Release 1.1 holds both revisions, each signed off with `signoff run
---release` on the builds of run r24, which is one `make signoff THREADS=8`
-from a clean clone of commit `8298464`, both revisions, uninterrupted (1 hour
-26 minutes). Every check of both revisions passed except the record, whose
-figures had moved from release 1.0.1's; `runs/signoff.csv` was recorded from
-those builds in a commit of its own (`f86a004`), and `signoff run --release`
-then gave SIGNOFF PASS on each, with 30 checks in the base and 31 in the
-final revision. The project's floorplan check of the base now passes, with every
-stage region at or below 65% in both readings, so r24's `make signoff` failed
-on the record alone. Run r25, one `make signoff THREADS=8` from a clean clone
-of the record commit `f86a004`, gave SIGNOFF PASS for both revisions with the
-record passing (30 and 31 checks), repeated r24's figures, and exited 0. The outline, keep-out, pins and pin order are
-those of 1.0.1, and the RTL and testbench are unchanged.
+Release 1.2 adds 46 groups of spare cells to both revisions (598 cells,
+8,680 um2), for metal-only fixes once the base layers are committed, and
+starts stepping 1 of revision 1, a metal-only change of three registers
+(`ID` stepping field, `MIN_RUN` reset 3, `STATUS[3]` `LABEL_STALL`). Run r30
+is one `make signoff THREADS=8` from a clean clone of commit `7021e72`. In
+both revisions every sign-off check passed but the record, whose figures had
+moved from release 1.1's (@@RECORD@@).
 
-Release 1.1 changed the clock stage and placement only
-(`runs/r22_r23_clock_trials.rst`):
+The stepping is not signed off. Its RTL and testbench patches pass
+`signoff run --only lock,design,bench` (16 of 16 bench runs), and on the
+layout of trial r26 its changed netlist passed `equiv`, `rtl` and `frozen`
+(base layers frozen, 0 cells added, moved, resized or removed, and only the
+41 changed nets rerouted). In r30 its stage found no free inverter near the
+register file and stopped. With a group's XNOR2 allowed as an inverter and
+more groups to draw on (commit `08bb56f`), the change is made on r30's base,
+but the route of the changed nets leaves four Metal2 spacing violations at
+pins of register-file nets that the change taps, beside wires that it may
+not move. No database of the stepping exists, so `make signoff` exits 1 on
+it. It stands in `signoff/pending`, with the attempts in
+`runs/r26_r30_spare_cells.rst`.
 
-- Each SRAM is clocked about 0.6 ns ahead of the registers, because its
-  inputs need about 1 ns of hold at the slow corner. Half of 1.0.1's hold
-  cells sat on SRAM inputs.
-- The scan chains are stitched again by clock leaf once the tree exists,
-  since over half of their links had joined flip-flops on different leaves.
-- The tree is legalized before it is balanced and is then locked. The wire
-  repair had left repeaters on the macros, and their later legalization
-  moved them up to 262 um.
-- Global placement sees a partial blockage over stage 2's region, which
-  stage 1's registers had filled.
-- Global route, detailed route and the ECO stage read the constraints once
-  the clock arrivals have wires, since the port budgets take their reference
-  register when the constraints are read. This was the 40 ps by which the ECO
-  stage had read `lbl_ready` better than sign-off in 1.0.1.
+Release 1.2 also fixes two findings of the review of 1.1. The antenna and ECO
+helpers put back each cell's own placement status, and `make stage-record`
+counts the fixed cells moved, freed or removed in every stage and fails
+unless each count is 0 (r30: 0 in every stage). The stitch stage writes its
+own chain file and the clock stage alone writes `scan_chains.tsv`, and the
+scan simulation traces every chain in the netlist against that file.
 
-Release 1.0.1 is commit `f79d95c` (tag `v1.0.1`, run r21). `git checkout
-f79d95c` and `make signoff THREADS=8` rebuild it.
-
-Some targets of release 1.1 were missed and stand in `signoff/pending`:
-the skew of `clk` (0.455 ns in the base and 0.478 ns in the final revision
-at the slow corner, against 0.35 ns, and the base's 0.272 ns at the fast
-corner, against 1.0.1's 0.262 ns), the count and area of the base's clock
-tree and its clock and total power, which came out 2% or less above 1.0.1's,
-and the final revision's port registers, 0.333 ns from the mean arrival
-against 0.30 ns. Three different trees were tried for the skew. The balance
-works on placement estimates, and branches whose nets join the channels of
-neighbouring line buffers are routed round them and come late. Hold cells
-fell to 40% and 27% of 1.0.1's, setup slack rose to +0.387 and +0.569 ns,
-and standard-cell area fell by 2.3% and 3.6%.
+Release 1.1 is commit `eeb8018` (record `f86a004`); `git checkout eeb8018`
+and `make signoff THREADS=8` rebuild it. Release 1.0.1 is commit `f79d95c`
+and rebuilds the same way.
 
 The RTL of the base is frozen on the RTL and testbench of commit `3a671c6`;
 the testbench has since gained the directed case of a region border with
 swapped layer numbering. The final RTL drop is the second revision, kept as
 patches in `eco/` (`make final-src`), with its own sign-off configuration
-(`signoff/mlseg_final.toml`). `mlseg` is the only level and is judged flat.
-
-The drop's cost, from the same run (r24): 27,578 cells after synthesis
-against 26,303 (+1,275), 32,647 placed against 31,375, 586,730 um2 of
-standard cells against 570,966 (+2.8%; sign-off's drop figure is 20,675 um2),
-53.4% of the free area by the plan's rule, and the decision loop's worst
-slack at the slow corner 5.247 ns against 4.386 ns on the extracted final
-databases (`make loop-slack`).
+(`signoff/mlseg_final.toml`), and stepping 1 of revision 1 has its own
+patches (`eco/metal_rtl.patch`, `eco/metal_tb.patch`, `make metal-src`) and
+configuration (`signoff/mlseg_metal.toml`). `mlseg` is the only level and is
+judged flat.
 
 ## Targets and results
 
-The table below holds each target against run r24 (`make signoff` from a
-clean clone of `8298464`), for the base and the final revision, read by
-`signoff` unless a row names one of the project's own scripts.
+The table below holds each target of the specification against run r30
+(`make signoff` from a clean clone of `7021e72`), for the base and the final
+revision, read by `signoff` unless a row names one of the project's own
+scripts. The stepping has no layout (see Status).
 
-| Target | Specification | Base (r24) | Final revision (r24) | Met |
+| Target | Specification | Base (r30) | Final revision (r30) | Met |
 |---|---|---|---|---|
-| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.387 ns | +0.569 ns | yes |
-| Hold, all corners | 0 ns or better | +0.113 / +0.099 / +0.060 ns (slow, typical, fast) | +0.079 / +0.071 / +0.054 ns | yes |
+| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.096 ns | +0.152 ns | yes |
+| Hold, all corners | 0 ns or better | +0.205 / +0.136 / +0.061 ns (slow, typical, fast) | +0.092 / +0.079 / +0.060 ns | yes |
 | Uncertainty | 260 ps setup, 50 ps hold | as specified in both SDC modes | same | yes |
-| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.62 ns; 8 chains flushed | +18.68 ns; 8 chains flushed | yes |
-| Clock trees within | 200 ps of each other | 98 ps (slow) | 40 ps (slow) | yes |
-| Port registers | within 0.5 ns of the mean arrival | 0.121 ns | 0.333 ns | yes |
-| Clock slew | 150 ps at typical | 70 ps | 56 ps | yes |
+| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.72 ns; 8 chains flushed | +18.58 ns; 8 chains flushed | yes |
+| Clock trees within | 200 ps of each other | 166 ps (slow) | 126 ps (slow) | yes |
+| Port registers | within 0.5 ns of the mean arrival | 0.244 ns | 0.309 ns | yes |
+| Clock slew | 150 ps at typical | 86 ps | 91 ps | yes |
 | Field accepted | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
 | Field period | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
 | Outline | about 1.4 : 1, at most 3,000,000 um2 | 2,075.04 x 1,444.98 um, 1.436 : 1, 2,998,391 um2 | same, frozen | yes |
-| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 51.9% routed (`check_floorplan.tcl`) | 53.4% | yes |
-| Stage regions | at most 65% in the final revision | 59.5 to 61.2% with the final revision's share | at most 65% (`make final-regions`) | yes |
+| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 52.8% routed (`check_floorplan.tcl`) | 54.4% | yes |
+| Stage regions | at most 65% in the final revision | 59.1 to 63.1% with the final revision's share | 55.8 to 58.0% (`make final-regions`) | yes |
 | Keep-out 200 x 200 um | nothing inside | no shape (`check_keepout.py`) | no shape | yes |
 | Pins | vectors west, labels east, bus, clocks and scan north | as specified (`check_floorplan.tcl`) | frozen, 0 changes | yes |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | Metal2 to Metal5; TopMetal2 empty | same | yes |
 | Antennas | none | 0 nets | 0 nets | yes |
-| Static IR drop | 3% per rail | 0.11% (block pins as feeds, estimate) | 0.09% (estimate) | yes |
+| Static IR drop | 3% per rail | 0.12% (block pins as feeds, estimate) | 0.13% (estimate) | yes |
 | DRC, LVS | clean | 0 markers; LVS matches | 0 markers; LVS matches | yes |
-| Cells | about 29,000 | 31,375 placed, 26,303 after synthesis | 32,647 placed, 27,578 after synthesis | near |
+| Cells | about 29,000 | 32,097 placed (598 spares), 26,303 after synthesis | 33,386 placed (598 spares), 27,578 after synthesis | near |
 | SRAM macros | 14 | 14 | 14 | yes |
-| Power (workload, typical) | none | 144.6 mW, 91.0 mW in macros | 145.0 mW, 91.0 mW in macros | -- |
+| Power (workload, typical) | none | 145.1 mW, 91.0 mW in macros | 146.0 mW, 91.0 mW in macros | -- |
 
-Release 1.1 also set targets of its own on the clock trees and their cost.
-The table below compares them with release 1.0.1 (run r21). Skew, tree cells
-and hold cells are `make clock-report`'s on each revision's hand-off SPEF; the
-rest are sign-off's.
+The drop's cost, from the same run: 27,578 cells after synthesis against
+26,303 (+1,275), 33,386 placed against 32,097, 598,211 um2 of standard cells
+against 581,466 (+2.9%; sign-off's drop figure against the freeze's 566,055
+um2 is 32,156 um2), 54.4% of the free area by the plan's rule, and the
+decision loop's worst slack at the slow corner 5.313 ns against 5.154 ns on
+the extracted final databases (`make loop-slack`).
 
-| Figure | 1.1 target | Base 1.0.1 | Base 1.1 | Final 1.0.1 | Final 1.1 | Met |
-|---|---|---|---|---|---|---|
-| `clk` skew, slow corner | at most 0.35 ns | 0.507 ns | 0.455 ns | 0.754 ns | 0.478 ns | no |
-| `clk` skew, fast corner | no worse than 1.0.1 | 0.262 ns | 0.272 ns | 0.425 ns | 0.254 ns | base no, final yes |
-| Hold cells | at most 60% of 1.0.1 | 1,478 | 591 | 1,815 | 485 | yes |
-| Clock tree cells (count, area) | lower than 1.0.1 | 1,401, 38,999 um2 | 1,428, 39,761 um2 | 1,457, 39,786 um2 | 1,429, 39,186 um2 | base no, final yes |
-| Clock power, workload at typical | lower than 1.0.1 | 22.86 mW | 23.43 mW | 23.22 mW | 23.14 mW | base no, final yes |
-| Setup, slow corner | at least +0.10 ns | +0.089 ns | +0.387 ns | +0.078 ns | +0.569 ns | yes |
-| Hold, every corner | at least +0.05 ns | +0.061 ns | +0.060 ns | +0.059 ns | +0.054 ns | yes |
-| Port registers, `clk` | at most 0.30 ns | 0.258 ns | 0.121 ns | 0.277 ns | 0.333 ns | base yes, final no |
-| Standard-cell area | lower than 1.0.1 | 584,266 um2 | 570,966 um2 | 608,381 um2 | 586,730 um2 | yes |
-| Workload power, typical | no higher than 1.0.1 | 144.27 mW | 144.55 mW | 145.36 mW | 144.99 mW | base no, final yes |
-| Stage regions | at most 65% in both readings | 67.4% (stage 2) | 61.2% (stage 4) with the final share | 63.4% | 57.0% (stage 5) | yes |
-| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS; exit 1 (floorplan row) | PASS (30 checks); `make signoff` of `f86a004` exits 0 (r25) | PASS | PASS (31 checks) | yes |
+Release 1.2 set targets of its own, against release 1.1 (run r24). Hold
+cells are `make clock-report`'s count on the final database, spare figures
+`make spare-report`'s, the rest sign-off's.
+
+| Figure | 1.2 target | Base 1.1 | Base 1.2 | Final 1.1 | Final 1.2 | Stepping | Met |
+|---|---|---|---|---|---|---|---|
+| Spare cells, area | at most 2.5% of cells and 2% of area | none | 598 cells (1.86%), 8,680 um2 (1.49%) | none | 598 cells (1.79%), 8,680 um2 (1.45%) | -- | yes |
+| Register to a full group | at most 150 um | none | 133.7 um (95th percentile 103.3) | none | 136.3 um (95th percentile 104.3) | -- | yes |
+| Setup, slow corner | at least +0.10 ns | +0.387 ns | +0.096 ns | +0.569 ns | +0.152 ns | none | base no |
+| Hold, every corner | at least +0.05 ns | +0.060 ns | +0.061 ns | +0.054 ns | +0.060 ns | none | yes |
+| Hold cells | at most 10% above 1.1 | 591 | 719 (+22%) | 485 | 671 (+38%) | -- | no |
+| Standard-cell area | 1.1's plus the spares, within 0.5% | 570,966 um2 | 581,466 um2 (+0.31%) | 586,730 um2 | 598,211 um2 (+0.47%) | -- | yes |
+| Workload power, typical | at most 1% above 1.1 | 144.55 mW | 145.13 mW (+0.40%) | 144.99 mW | 145.97 mW (+0.67%) | -- | yes |
+| Stage regions | at most 65% in both readings | 61.2% | 63.1% | 57.0% | 58.0% | -- | yes |
+| Stages with a fixed cell moved | 0 (`make stage-record`) | not counted | 0 | not counted | 0 | -- | yes |
+| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS | @@B_VERDICT@@ | PASS | @@F_VERDICT@@ | not built | no |
 
 ## Known weaknesses
 
@@ -134,13 +120,13 @@ The items below were found by the mutant runs, a review or reasoning.
 | Mutant: `u_stats.event_head[0]` stuck at 1 in `pass_last` | every pass then also copies the later region rows, which the later passes write again with the same entries before the next field reads them |
 | Revision 2: a region beyond `DIST_MAX` | unreliable blocks never enter the statistics, so such a region never learns its motion; software keeps the limit at 4,095 until the table has settled (specification, section 5.1) |
 | Global router and turned line buffers | its overflow over those macros is counted apart, and its detours for rerouted nets lengthen them (r13's ECO); the ECO stage now sizes before it buffers |
-| Final revision's corner at `lt0` and the spine | the final revision's first global route still overflows there by 8 tracks in 7 places, which repair's incremental route clears; its route stage took 35 minutes against the base's 24 (r24; 46 minutes in r21) |
-| Clock balance on placement estimates | the delay cells are set before routing; the base's estimate read 0.273 ns and the routed skew 0.455 ns, the final revision's 0.478 ns (r24), against the target of 0.35 ns |
+| Final revision's corner at `lt0` and the spine | the final revision's first global route still overflows there, by 5 tracks in 4 places in r30 (8 in 7 in r24), which repair's incremental route clears |
+| Clock balance on placement estimates | the delay cells are set before routing; the base's estimate read 0.273 ns and the routed skew 0.455 ns in r24, and its routed skew 0.646 ns in r30, against the target of 0.35 ns |
 | SRAM clock leaves | each SRAM leaf buffer (`sg13g2_buf_16`) is hung on its tap after the balance, which adds its input load to the tap's other branches unbalanced, and its long output wire costs clock power (the base's clock power rose by 0.57 mW) |
-| Scan order after the tree | a scan link that setup repair had put behind a buffer is joined to the flip-flop's output again, and its buffer removed (6 in the trials); the cell column of the chain file is written by the clock stage, so a flip-flop resized later (8 in r24) keeps its old master there, which the scan simulation counts but does not fail |
+| Scan order after the tree | a scan link that setup repair had put behind a buffer is joined to the flip-flop's output again, and its buffer removed (6 in the trials); the cell column of the chain file is written by the clock stage, so a flip-flop resized later (23 in r30's base) keeps its old master there, which the scan simulation counts but does not fail |
 | Antenna split buffers | the last antenna remedy, a buffer before a gate, finds its pin through timing queries, which miss a pin whose name holds escaped brackets; the route stage then stops on the violation left (never reached in a release run) |
 | Spare groups and the clock tree | the tree's estimate at global route moved with every placement of the groups (skew 0.57 ns in r24, 1.03 ns with the groups on the channels' centre lines, 0.75 ns 25 um off them, 0.97 ns with the spare flip-flops hung on leaves after the tree), and hold cells and area followed it |
-| Stepping's route | the router drops the regular wires of nets that it treats as special, and stopped in its access-point update when it routed in a session read from the database, so the stage routes in a session read from DEF and writes the routed nets' wires into revision 1's database itself (runs/r26_r30_spare_cells.rst) |
+| Stepping's route | the router drops the regular wires of nets that it treats as special, and stopped in its access-point update when it routed in a session read from the database, so the stage routes in a session read from DEF and writes the routed nets' wires into revision 1's database itself; a tapped net is rerouted whole, and in the register file's crowded pins that left four spacing violations on r30's layout (runs/r26_r30_spare_cells.rst) |
 | `LABEL_STALL` clear | the clear request is decoded from register-file flip-flops without a register and crosses to the `clk` flip-flop at the output port over about 1.7 mm of spare gates and wire; it is timed as a synchronous path of one `clk` period |
 | Stepping's testbench | a read of `STATUS` within two `clk` edges of a change of `LABEL_STALL` accepts either value of bit 3; the sweep of one stall edge round the clearing write checks every edge exactly |
 | Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures, so a rebuild is judged by its figures and checks, not by database sums |
@@ -152,11 +138,12 @@ The items below were found by the mutant runs, a review or reasoning.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
+| `eco/` | the final revision's and stepping 1's RTL and testbench patches and design files |
 | `model/` | reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated stimulus and expected labels |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | synthesis configuration, the Tcl stages of the flow and the hand-off views |
-| `scripts/` | the project's own checks (floorplan, keep-out, routing layers, TopMetal2, four-state reset, scan shift) |
+| `scripts/` | the project's own checks and reports (floorplan, keep-out, routing layers, TopMetal2, four-state reset, scan shift, spare cells, mask difference, clock trees) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
@@ -177,30 +164,39 @@ make ci
 ```
 
 `.ci/run` installs what the checks need and runs this command: model tests
-and the generated cases of both revisions,
+and the generated cases of both revisions and the stepping,
 `signoff run --only lock,design,bench,coverage,mutants` on the base and
-`--only lock,design,bench` on the final revision, the flow of each through
-global placement with the floorplan and constraint checks (the final
-revision's compared with the base's), and `signoff run --early` on the
-base's placed database.
+`--only lock,design,bench` on the final revision and on the stepping, the
+flow of each revision through global placement with the floorplan and
+constraint checks (the final revision's compared with the base's), and
+`signoff run --early` on the base's placed database. It passed in 8 minutes
+37 seconds on commit `2e4e61c`.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the ECO stage
 included, for the base and for the final revision, whose flow runs beside
 the base's from its floorplan at 6 threads (`FINAL=0` for the base alone),
-then runs the project's
-layout checks (`scripts/check_topmetal2.py`,
+then runs the project's layout checks (`scripts/check_topmetal2.py`,
 `scripts/check_keepout.py`, `scripts/check_route_layers.py`,
 `scripts/check_floorplan.tcl`), the scan shift simulation (`make scan-sim`),
 the four-state reset check (`make xcheck`, `make final-xcheck`) and the whole
 sign-off command, and for each revision `make stage-record` (every stage's
-database sum and figures, in `reports/stages.txt`) and `make
-acceptance-demo`. In r24 the base took 73 minutes to the end of its sign-off
-on 8 threads (`THREADS=8`), and the whole run 1 hour 26 minutes. `make
-handoff` then writes the GDS, LEF, Liberty and SPEF of each corner from its
-own extraction, netlists and SDC of both modes, and `make clock-report` the
-insertion delay, skew, tree cells and hold cells (`make clock-report-demo`
-shows the report failing on a tree with one leaf buffer cut off). `make
-pictures` draws a build's layout picture (macros, stage regions, cell
-density) and its clock tree. The pictures in `runs/` come from run r24:
-`layout.png` (base, above), `layout_final.png`, `clock_base.png` and
-`clock_final.png`.
+database sum, figures and fixed cells moved, in `reports/stages.txt`), `make
+spare-report` and `make acceptance-demo`. Beside the base's sign-off it
+builds stepping 1 from the base's final database (`make metal-signoff`,
+`METAL=0` to leave it out): the change on spare cells, its route, the layout
+checks, `make mask-diff` against the base's GDS, the scan simulation, the
+four-state check and sign-off, which also compares its count of rerouted nets
+with the change's list. In r30 the base took 73 minutes to the end of its
+sign-off on 8 threads (`THREADS=8`), and both revisions 1 hour 51 minutes.
+`make handoff` then writes the GDS, LEF, Liberty and SPEF of each corner
+from its own extraction, netlists and SDC of both modes (with `BUILD=` the
+folder of each revision), and `make clock-report` the insertion delay, skew,
+tree cells and hold cells (`make clock-report-demo` shows the report failing
+on a tree with one leaf buffer cut off). `make spare-report-demo` and `make
+mask-diff-demo` show those reports failing on a database with one spare
+group removed and on a GDS with one cell moved. `make pictures`, `make
+spare-picture` and `make nets-picture` draw a build's layout picture, clock
+tree, spare groups and listed nets. The pictures in `runs/` from this
+release are `layout.png` (base of r30, above), `spare_groups.png` (base of
+r30) and `r26_m4_stepping_nets.png` (the stepping's changed nets on trial
+r26's base).
