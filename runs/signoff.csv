@@ -2,35 +2,35 @@ name,figure,value
 mlseg,bench_cycles,178801
 mlseg,bench_field_cycles,129600
 mlseg,bench_field_period_cycles,129600
-mlseg,cell_area_um2,570966
+mlseg,cell_area_um2,581466
 mlseg,core_area_um2,2.97369e+06
 mlseg,die_area_um2,2.99839e+06
-mlseg,excepted_endpoints,2368
+mlseg,excepted_endpoints,2386
 mlseg,exceptions,5
-mlseg,hold_slack_ns,0.060265
+mlseg,hold_slack_ns,0.061448
 mlseg,max_delays_ns,48.695
 mlseg,period_ns,8.695
-mlseg,power_mw,144.551
-mlseg,setup_slack_ns,0.387263
+mlseg,power_mw,145.133
+mlseg,setup_slack_ns,0.095731
 mlseg,synth_cells,26303
-mlseg,timed_endpoints,23189
-mlseg,wire_length_um,2.17294e+06
+mlseg,timed_endpoints,23336
+mlseg,wire_length_um,2.18767e+06
 mlseg_final,bench_cycles,360699
 mlseg_final,bench_field_cycles,129600
 mlseg_final,bench_field_period_cycles,129600
-mlseg_final,cell_area_um2,586730
+mlseg_final,cell_area_um2,598211
 mlseg_final,core_area_um2,2.97369e+06
 mlseg_final,die_area_um2,2.99839e+06
-mlseg_final,drop_cell_area_um2,20674.8
+mlseg_final,drop_cell_area_um2,32156.3
 mlseg_final,drop_synth_cells,1275
-mlseg_final,excepted_endpoints,2460
+mlseg_final,excepted_endpoints,2550
 mlseg_final,exceptions,5
-mlseg_final,hold_slack_ns,0.053876
+mlseg_final,hold_slack_ns,0.060343
 mlseg_final,max_delays_ns,48.695
 mlseg_final,period_ns,8.695
-mlseg_final,plan_utilization_pct,53.3813
-mlseg_final,power_mw,144.995
-mlseg_final,setup_slack_ns,0.568642
+mlseg_final,plan_utilization_pct,54.4259
+mlseg_final,power_mw,145.968
+mlseg_final,setup_slack_ns,0.152104
 mlseg_final,synth_cells,27578
-mlseg_final,timed_endpoints,23815
-mlseg_final,wire_length_um,2.23854e+06
+mlseg_final,timed_endpoints,23998
+mlseg_final,wire_length_um,2.2492e+06
