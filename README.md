@@ -18,7 +18,11 @@ starts stepping 1 of revision 1, a metal-only change of three registers
 (`ID` stepping field, `MIN_RUN` reset 3, `STATUS[3]` `LABEL_STALL`). Run r30
 is one `make signoff THREADS=8` from a clean clone of commit `7021e72`. In
 both revisions every sign-off check passed but the record, whose figures had
-moved from release 1.1's (@@RECORD@@).
+moved from release 1.1's. `runs/signoff.csv` was recorded from those builds
+in a commit of its own (`aa7a68f`), and `signoff run --release` then gave
+SIGNOFF PASS on each, with 30 checks in the base and 31 in the final
+revision. `make handoff` and `make clock-report` wrote both revisions'
+views and clock figures from r30.
 
 The stepping is not signed off. Its RTL and testbench patches pass
 `signoff run --only lock,design,bench` (16 of 16 bench runs), and on the
@@ -106,7 +110,7 @@ cells are `make clock-report`'s count on the final database, spare figures
 | Workload power, typical | at most 1% above 1.1 | 144.55 mW | 145.13 mW (+0.40%) | 144.99 mW | 145.97 mW (+0.67%) | -- | yes |
 | Stage regions | at most 65% in both readings | 61.2% | 63.1% | 57.0% | 58.0% | -- | yes |
 | Stages with a fixed cell moved | 0 (`make stage-record`) | not counted | 0 | not counted | 0 | -- | yes |
-| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS | @@B_VERDICT@@ | PASS | @@F_VERDICT@@ | not built | no |
+| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS | PASS (30 checks); `make signoff` exits 1 on the stepping | PASS | PASS (31 checks) | not built | no |
 
 ## Known weaknesses
 
