@@ -127,8 +127,10 @@ nets out.
 =================
 
 Run r30 is one ``make signoff THREADS=8`` from a clean clone of ``7021e72``.
-Both revisions passed every sign-off check but the record, and the
-project's checks passed: the stage record counted 0 fixed cells moved,
+Both revisions passed every sign-off check but the record. After the
+record commit ``aa7a68f``, ``signoff run --release`` gave SIGNOFF PASS on
+both (30 checks in the base, 31 in the final revision). The project's checks
+passed: the stage record counted 0 fixed cells moved,
 freed or removed in every stage (612 fixed from the spare stage, 2,048 from
 the clock stage), the spare report 133.7 um from the farthest register to a
 full group, the scan simulation traced all eight chains in the netlist. The
