@@ -35,7 +35,7 @@ SETTINGS := flow/settings.tcl
 # exists and the md5 sums of INPUTS equal those of its last run.
 define stage
 	@mkdir -p $(LOGS)
-	@sum=$$(md5sum $(2) | md5sum | cut -c1-32); \
+	@sum=$$(md5sum $(2) | cut -d' ' -f1 | md5sum | cut -c1-32); \
 	if [ -f $(BUILD)/$(1).odb ] && [ "$$sum" = "$$(cat $(BUILD)/$(1).md5 2>/dev/null)" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \

@@ -68,8 +68,8 @@ METAL_SYNTH_RUN = $(ORFS_MAKE) $(METAL_VERILOG) clean_synth && $(ORFS_MAKE) $(ME
                   cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/synth.odb && \
                   cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
 
-.PHONY: metal-synth metal-stage-synth metal-flow metal-stage-edit metal-stage-route metal-stage-final \
-        metal-scan-sim metal-mask-diff metal-signoff
+.PHONY: metal-synth metal-stage-synth metal-flow metal-layout metal-stage-edit metal-stage-route metal-stage-final \
+        metal-scan-sim metal-mask-diff metal-signoff metal-checks
 
 metal-synth: metal-src
 	@$(METAL_MAKE) metal-stage-synth
@@ -84,14 +84,20 @@ metal-stage-synth:
 # Spare groups that the change draws on, each list in order of preference:
 # the register file's group and the stage 1 groups below it for the register
 # decodes and the read data, and the output-port groups nearest the label
-# pins for the stall flag.
+# pins, then the stage 4 and 5 groups beside them, for the stall flag.
 METAL_GROUPS := METAL_REGS_GROUPS="spare_regs_0 spare_stage1_2 spare_stage1_1 spare_stats_0 spare_stage1_0 spare_spine_1" \
                 METAL_STATUS_GROUPS="spare_stage1_2 spare_regs_0 spare_stage1_1 spare_stats_0 spare_stage1_0 spare_spine_1" \
-                METAL_STALL_GROUPS="spare_out_2 spare_out_1 spare_out_0" \
-                METAL_CLEAR_GROUPS="spare_out_1 spare_out_2 spare_out_0"
+                METAL_STALL_GROUPS="spare_out_2 spare_out_1 spare_out_0 spare_stage4_3 spare_stage5_0" \
+                METAL_CLEAR_GROUPS="spare_out_1 spare_out_2 spare_out_0 spare_stage4_3 spare_stage5_0"
 
 metal-flow: metal-synth
 	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) final
+	@$(MAKE) --no-print-directory metal-layout
+
+# The stepping's layout from a base that is already built, without asking
+# make for the base's stages.
+metal-layout:
+	@test -f $(BASE_BUILD)/final.odb || { echo "metal-layout: no $(BASE_BUILD)/final.odb"; exit 1; }
 	@$(METAL_MAKE) metal-stage-final
 	@$(METAL_MAKE) gds GDS_STAGE=final
 	@cp $(BASE_BUILD)/scan_chains.tsv $(METAL_BUILD)/scan_chains.tsv
@@ -126,6 +132,9 @@ metal-mask-diff:
 METAL_SIGNOFF_BUILD := build/signoff/mlseg_metal
 
 metal-signoff: metal-flow
+	@$(MAKE) --no-print-directory metal-checks
+
+metal-checks:
 	@status=0; \
 	$(METAL_MAKE) layout-checks || status=1; \
 	$(MAKE) --no-print-directory metal-mask-diff || status=1; \

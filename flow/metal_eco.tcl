@@ -43,6 +43,10 @@ proc new_net {name} {
 
 # Connects one pin, and counts both its old and its new net as changed. A
 # spare cell that is put to use may be touched from then on.
+# A net that loses a pin is routed again in full; one that only gains pins
+# keeps its wire and gets a branch to each new pin (flow/metal_route.tcl).
+set lost  {}
+set added {}
 proc hook {name pin net} {
     set inst  [find_inst $name]
     set iterm [$inst findITerm $pin]
@@ -51,10 +55,12 @@ proc hook {name pin net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         touch $old
+        if {[lsearch -exact $::lost $old] < 0} { lappend ::lost $old }
         $iterm disconnect
     }
     $iterm connect $net
     touch $net
+    dict lappend ::added [$net getName] [list $name $pin]
 }
 
 # A synthesized gate is used by name, so its master is checked first.
@@ -117,9 +123,10 @@ foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || [string match *_dff [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
+        set key [$inst getName]/[[$iterm getMTerm] getName]
         set box [$iterm getBBox]
-        set pin [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        dict set output_pins [$inst getName] $pin
+        set pin [list $key [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict set output_pins $key [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
             for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
                 dict lappend output_bins $bx,$by $pin
@@ -163,8 +170,8 @@ foreach net [$block getNets] {
 
 # A pin is covered when no gap of a via's width is left across it.
 set covered {}
-dict for {name spans} $crossings {
-    lassign [dict get $output_pins $name] - px0 - px1
+dict for {key spans} $crossings {
+    lassign [dict get $output_pins $key] name px0 - px1
     set edge $px0
     set widest 0
     foreach span [lsort -integer -index 0 $spans] {
@@ -173,7 +180,9 @@ dict for {name spans} $crossings {
         set edge [expr {max($edge, $x1)}]
     }
     set widest [expr {max($widest, $px1 - $edge)}]
-    if {$widest < $via_width} { dict set covered $name [lsort -unique [lmap span $spans { lindex $span 2 }]] }
+    if {$widest < $via_width} {
+        foreach net [lsort -unique [lmap span $spans { lindex $span 2 }]] { dict lappend covered $name "$key:$net" }
+    }
 }
 puts "Spare outputs covered by other wires: [dict size $covered] of [dict size $output_pins]"
 
@@ -186,7 +195,7 @@ proc take {groups kind} {
             if {[lsearch -exact $::taken $name] >= 0} continue
             find_inst $name
             if {[dict exists $::covered $name]} {
-                puts "Spare $name passed over: [dict get $::covered $name] covers its output"
+                puts "Spare $name passed over: [join [dict get $::covered $name]] covered"
                 continue
             }
             lappend ::taken $name
@@ -305,6 +314,15 @@ hook $stall_nor  A $label_valid_n
 hook $stall_nor  B $label_ready
 hook $stall_nor  Y $label_stall
 hook $flag_aoi A1 $stall_flag
+
+# The flag crosses the die to the register file's read data. Straight from
+# the spare flip-flop its slew at the far end was 2.77 ns against the slow
+# corner's 2.51 ns limit (r30's layout), so its group's buffer drives the
+# crossing.
+set flag_buf [take $stall_groups buf]
+set flag_far [new_net metal_stall_flag_far]
+hook $flag_buf A $stall_flag
+hook $flag_buf X $flag_far
 hook $flag_aoi A2 $clear_keep
 hook $flag_aoi B1 $label_stall
 hook $flag_aoi Y  $flag_next_n
@@ -326,7 +344,7 @@ set status_flag   [new_net metal_status_flag]
 set rdata3_next_n [new_net metal_rdata3_next_n]
 set rdata3_new    [new_net metal_rdata3_next]
 hook $read_nand A $select_status
-hook $read_nand B $stall_flag
+hook $read_nand B $flag_far
 hook $read_nand Y $status_flag_n
 hook $read_inv  A $status_flag_n
 hook $read_inv  Y $status_flag
@@ -342,19 +360,31 @@ hook $rdata3_flop D $rdata3_new
 # Wires of the changed nets
 # --------------------------------------------------------------------------
 
+# A net that only gains pins keeps its wire, and metal_taps.txt lists its
+# new pins for the route. Every other changed net loses its wire and is
+# routed again in full.
 set changed {}
+set taps {}
 foreach net $touched {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
         error "[$net getName] is left without pins"
     }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     lappend changed [$net getName]
+    if {[$net getWire] eq "NULL"} continue
+    if {[lsearch -exact $lost $net] < 0 && [dict exists $added [$net getName]]} {
+        lappend taps [concat [list [$net getName]] [join [dict get $added [$net getName]]]]
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
 }
 
 set out [open $build_dir/metal_nets.txt w]
 puts $out [join [lsort $changed] \n]
 close $out
-puts "Changed nets: [llength $changed]"
+set out [open $build_dir/metal_taps.txt w]
+puts $out [join [lsort -index 0 $taps] \n]
+close $out
+puts "Changed nets: [llength $changed], [llength $taps] of them keep their wires and gain branches"
 
 write_db $build_dir/metal_edit.odb
 write_def $build_dir/metal_edit.def

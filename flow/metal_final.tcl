@@ -94,15 +94,33 @@ proc encode_wire {net entry} {
 set file [open $build_dir/metal_nets.txt]
 set changed [split [string trim [read $file]] \n]
 close $file
+set file [open $build_dir/metal_taps.txt]
+set tapped [lmap line [split [string trim [read $file]] \n] { lindex $line 0 }]
+close $file
 set entries [net_entries $build_dir/metal_routed.def $changed]
+set kept_entries [net_entries $build_dir/metal_edit.def $tapped]
+
+# A net that kept its wire gets it back with the branch that the route drew
+# to its tap, which lies on that wire.
 foreach name $changed {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "changed net $name not found" }
-    if {[$net getWire] ne "NULL"} { error "changed net $name already has a wire" }
     if {![dict exists $entries $name]} { error "changed net $name is not in the route's DEF" }
-    encode_wire $net [dict get $entries $name]
+    set entry [dict get $entries $name]
+    if {[lsearch -exact $tapped $name] >= 0} {
+        if {[$net getWire] eq "NULL"} { error "tapped net $name lost its wire" }
+        set kept [dict get $kept_entries $name]
+        set start [string first "+ ROUTED" $kept]
+        set branch [string first "+ ROUTED" $entry]
+        if {$start < 0 || $branch < 0} { error "tapped net $name: no wiring to join" }
+        set entry "[string trimright [string range $kept 0 end] { ;}] NEW [string range $entry [expr {$branch + 8}] end]"
+        odb::dbWire_destroy [$net getWire]
+    } elseif {[$net getWire] ne "NULL"} {
+        error "changed net $name already has a wire"
+    }
+    encode_wire $net $entry
 }
-puts "Wires taken from the route: [llength $changed] nets"
+puts "Wires taken from the route: [llength $changed] nets, [llength $tapped] of them branches onto kept wires"
 
 # No cell was added or moved, so the filler cells of revision 1 still fill
 # every gap.

@@ -52,10 +52,15 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
+# A special box of shape type NONE is extended by half its width at both
+# ends in the router's view, which put held wires 0.1 um closer to the pins
+# than they are (a spacing violation at a spare NAND2's input on r30's
+# layout, where revision 1's own tie route had passed). Held boxes are
+# therefore typed as core wiring, which the router takes as drawn.
 proc hold_net {net} {
     set special [odb::dbSWire_create $net ROUTED]
     foreach shape [wire_shapes [$net getWire]] {
-        odb::dbSBox_create $special {*}[lrange $shape 1 end] NONE
+        odb::dbSBox_create $special {*}[lrange $shape 1 end] COREWIRE
     }
     $net setSpecial
     $net clearGuides
@@ -69,6 +74,82 @@ foreach net [$block getNets] {
     lappend held $net
 }
 puts "Held nets: [llength $held], changed nets: [llength $changed]"
+
+# --------------------------------------------------------------------------
+# Branches of nets that keep their wires
+# --------------------------------------------------------------------------
+
+# A net that only gains pins keeps its wire: a full reroute of such a net
+# moved its access to old pins in the register file's dense rows and left
+# spacing violations against held neighbours (four on r30's layout). For the
+# route, the net's old pins go to a held net of their own, and the net keeps
+# only its new pins and a tap on its kept wire. The branch that the router
+# draws from the new pins to the tap is added to the kept wire in
+# flow/metal_final.tcl, where both are the same net again.
+set file [open $build_dir/metal_taps.txt]
+set taps [split [string trim [read $file]] \n]
+close $file
+set tapped {}
+foreach line $taps {
+    set name [lindex $line 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { error "tapped net $name has no wire" }
+    set new_pins {}
+    foreach {inst pin} [lrange $line 1 end] {
+        set iterm [[$block findInst $inst] findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $net} { error "$inst/$pin is not a pin of $name" }
+        lappend new_pins $iterm
+    }
+    if {![llength $new_pins]} { error "tapped net $name has no new pin" }
+    # The tap: a port whose shapes are the kept wire's metal from Metal3 up,
+    # so that the branch may end anywhere there. A branch joined on Metal2
+    # added its Metal2 to the old gates' antenna (write_data[3] on r30's
+    # layout: 247 against 200 at an inverter's input); joined one layer up,
+    # the old gates see their own Metal2 only. The wire's Metal1, Metal2
+    # and cuts stay with the old pins on the held net, which is the same net
+    # again in the database.
+    set keep [odb::dbNet_create $block "${name}__kept"]
+    foreach iterm [$net getITerms] {
+        if {[lsearch -exact $new_pins $iterm] >= 0} continue
+        $iterm disconnect
+        $iterm connect $keep
+    }
+    foreach bterm [$net getBTerms] { $bterm connect $keep }
+    set special [odb::dbSWire_create $keep ROUTED]
+    set bterm [odb::dbBTerm_create $net "${name}__tap"]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    set tap_boxes 0
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "box"} {
+            lassign $shape - layer x0 y0 x1 y1
+            set boxes [list [list $layer $x0 $y0 $x1 $y1]]
+        } else {
+            lassign $shape - via x y
+            set boxes {}
+            foreach box [$via getBoxes] {
+                lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                   [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        }
+        foreach box $boxes {
+            set layer [lindex $box 0]
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 3} {
+                odb::dbBox_create $bpin {*}$box
+                incr tap_boxes
+            } else {
+                odb::dbSBox_create $special {*}$box COREWIRE
+            }
+        }
+    }
+    $bpin setPlacementStatus FIRM
+    $keep setSpecial
+    odb::dbWire_destroy [$net getWire]
+    puts "Tap of $name: $tap_boxes shapes of its kept wire, new pins [lrange $line 1 end]"
+    lappend tapped $name
+}
+puts "Nets that keep their wires: [llength $tapped]"
+
 foreach name $changed {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "changed net $name not found" }
@@ -95,7 +176,10 @@ if {![file exists $report_dir/metal_drc.rpt]} { error "the router wrote no viola
 set drc_file [open $report_dir/metal_drc.rpt]
 set drc_count [regexp -all {violation type} [read $drc_file]]
 close $drc_file
-if {$drc_count} { error "$drc_count routing violations remain, see $report_dir/metal_drc.rpt" }
+if {$drc_count} {
+    write_def $build_dir/metal_failed.def
+    error "$drc_count routing violations remain, see $report_dir/metal_drc.rpt and $build_dir/metal_failed.def"
+}
 
 foreach name $changed {
     if {[[$block findNet $name] getWire] eq "NULL"} { error "routed net $name has no wire" }
