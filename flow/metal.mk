@@ -84,11 +84,13 @@ metal-stage-synth:
 # Spare groups that the change draws on, each list in order of preference:
 # the register file's group and the stage 1 groups below it for the register
 # decodes and the read data, and the output-port groups nearest the label
-# pins, then the stage 4 and 5 groups beside them, for the stall flag.
+# pins, then the stage 4 and 5 groups beside them, for the stall flag, and
+# spine groups half way for the buffers of the two signals that cross.
 METAL_GROUPS := METAL_REGS_GROUPS="spare_regs_0 spare_stage1_2 spare_stage1_1 spare_stats_0 spare_stage1_0 spare_spine_1" \
                 METAL_STATUS_GROUPS="spare_stage1_2 spare_regs_0 spare_stage1_1 spare_stats_0 spare_stage1_0 spare_spine_1" \
                 METAL_STALL_GROUPS="spare_out_2 spare_out_1 spare_out_0 spare_stage4_3 spare_stage5_0" \
-                METAL_CLEAR_GROUPS="spare_out_1 spare_out_2 spare_out_0 spare_stage4_3 spare_stage5_0"
+                METAL_CLEAR_GROUPS="spare_out_1 spare_out_2 spare_out_0 spare_stage4_3 spare_stage5_0" \
+                METAL_MID_GROUPS="spare_spine_4 spare_spine_3 spare_spine_5"
 
 metal-flow: metal-synth
 	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) final
@@ -103,7 +105,7 @@ metal-layout:
 	@cp $(BASE_BUILD)/scan_chains.tsv $(METAL_BUILD)/scan_chains.tsv
 
 metal-stage-edit:
-	$(call stage,metal_edit,$(BASE_BUILD)/final.odb flow/metal_eco.tcl $(SETTINGS),\
+	$(call stage,metal_edit,$(BASE_BUILD)/final.odb flow/metal_eco.tcl flow/metal.mk $(SETTINGS),\
 	    METAL_BASE=$(BASE_BUILD)/final.odb $(METAL_GROUPS) $(OPENROAD) flow/metal_eco.tcl)
 
 metal-stage-route: metal-stage-edit

@@ -276,12 +276,41 @@ hook $clear_nor A $status_write_n
 hook $clear_nor B $write_data3_n
 hook $clear_nor Y $stall_clear
 
+# Two signals cross the die between the register file and the label pins:
+# the clear request east and the flag west. Each is driven by a buffer in
+# its own group and again by one in a spine group half way, which keeps
+# every net of the crossing well under the 300 fF load limit (the clear
+# request straight from its NOR2 read 333 fF on r30's layout).
+set mid_groups $::env(METAL_MID_GROUPS)
+proc crossing {net groups mid_groups name} {
+    set near [take $groups buf]
+    set half [take $mid_groups buf]
+    set first  [new_net ${name}_near]
+    set second [new_net ${name}_far]
+    hook $near A $net
+    hook $near X $first
+    hook $half A $first
+    hook $half X $second
+    return $second
+}
+set stall_clear_far [crossing $stall_clear $status_groups $mid_groups metal_stall_clear]
+
 # --------------------------------------------------------------------------
 # LABEL_STALL flag
 # --------------------------------------------------------------------------
 
 # seen <= stall_clear
 # stall_flag <= stall | (stall_flag & ~(stall_clear & ~seen))
+#
+# An input port meets a buffer before any logic, so lbl_ready reaches the
+# stall term through a spare buffer beside its port net; taken behind the
+# port's own input buffer it would load the lbl_ready input path, the
+# tightest of the port budgets.
+set ready_buf [take $stall_groups buf]
+set label_ready_buffered [new_net metal_label_ready]
+hook $ready_buf A $label_ready
+hook $ready_buf X $label_ready_buffered
+
 set flag_flop [take $stall_groups dff]
 set valid_inv [take $stall_groups inv]
 set stall_nor [take $stall_groups nor2]
@@ -301,28 +330,19 @@ set flag_next    [new_net metal_stall_flag_next]
 touch $clear_seen
 touch $stall_flag
 
-hook $seen_flop   D $stall_clear
+hook $seen_flop   D $stall_clear_far
 hook $seen_inv  A $clear_seen
 hook $seen_inv  Y $clear_seen_n
-hook $keep_nand A $stall_clear
+hook $keep_nand A $stall_clear_far
 hook $keep_nand B $clear_seen_n
 hook $keep_nand Y $clear_keep
 
 hook $valid_inv  A $label_valid
 hook $valid_inv  Y $label_valid_n
 hook $stall_nor  A $label_valid_n
-hook $stall_nor  B $label_ready
+hook $stall_nor  B $label_ready_buffered
 hook $stall_nor  Y $label_stall
 hook $flag_aoi A1 $stall_flag
-
-# The flag crosses the die to the register file's read data. Straight from
-# the spare flip-flop its slew at the far end was 2.77 ns against the slow
-# corner's 2.51 ns limit (r30's layout), so its group's buffer drives the
-# crossing.
-set flag_buf [take $stall_groups buf]
-set flag_far [new_net metal_stall_flag_far]
-hook $flag_buf A $stall_flag
-hook $flag_buf X $flag_far
 hook $flag_aoi A2 $clear_keep
 hook $flag_aoi B1 $label_stall
 hook $flag_aoi Y  $flag_next_n
@@ -344,7 +364,7 @@ set status_flag   [new_net metal_status_flag]
 set rdata3_next_n [new_net metal_rdata3_next_n]
 set rdata3_new    [new_net metal_rdata3_next]
 hook $read_nand A $select_status
-hook $read_nand B $flag_far
+hook $read_nand B [crossing $stall_flag $stall_groups $mid_groups metal_stall_flag]
 hook $read_nand Y $status_flag_n
 hook $read_inv  A $status_flag_n
 hook $read_inv  Y $status_flag
