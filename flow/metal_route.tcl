@@ -49,6 +49,13 @@ proc wire_shapes {wire} {
             }
         }
     }
+    # The path iterator passes over the router's patches (RECT in DEF),
+    # which are therefore taken from the edited design's DEF. Held without
+    # them, three neighbours' patches were missing from the route's view on
+    # r30's layout, and sign-off's routing check found the changed nets
+    # 0.125 um from them.
+    set name [[$wire getNet] getName]
+    if {[dict exists $::patches $name]} { lappend shapes {*}[dict get $::patches $name] }
     return $shapes
 }
 
@@ -65,6 +72,27 @@ proc hold_net {net} {
     $net setSpecial
     $net clearGuides
 }
+
+set patches {}
+set file [open $build_dir/metal_edit.def]
+set inside 0
+while {[gets $file line] >= 0} {
+    if {!$inside} {
+        if {[string match "NETS *" $line]} { set inside 1 }
+        continue
+    }
+    if {[string trim $line] eq "END NETS"} break
+    if {[regexp {^\s*-\s+(\S+)} $line -> name]} continue
+    if {[regexp {NEW (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer_name x y dx0 dy0 dx1 dy1]} {
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { error "$name: no layer $layer_name in a patch" }
+        dict lappend patches $name [list box $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    } elseif {[string match "*RECT*" $line]} {
+        error "$name: a patch that is not read: $line"
+    }
+}
+close $file
+puts "Patches of routed nets: [llength [join [dict values $patches]]] on [dict size $patches] nets"
 
 set held {}
 foreach net [$block getNets] {
