@@ -406,5 +406,15 @@ puts $out [join [lsort -index 0 $taps] \n]
 close $out
 puts "Changed nets: [llength $changed], [llength $taps] of them keep their wires and gain branches"
 
+# The spare cells that the change uses, for the run record and for the
+# groups that a later stepping still finds full.
+set out [open $build_dir/metal_spares.txt w]
+foreach name [lsort $taken] {
+    puts $out "$name\t[[[find_inst $name] getMaster] getName]"
+}
+close $out
+set groups [lsort -unique [lmap name $taken { regsub {_[^_]+$} $name {} }]]
+puts "Spare cells used: [llength $taken], from [llength $groups] groups: $groups"
+
 write_db $build_dir/metal_edit.odb
 write_def $build_dir/metal_edit.def
