@@ -34,3 +34,19 @@ mlseg_final,setup_slack_ns,0.152104
 mlseg_final,synth_cells,27578
 mlseg_final,timed_endpoints,23998
 mlseg_final,wire_length_um,2.2492e+06
+mlseg_metal,bench_cycles,178797
+mlseg_metal,bench_field_cycles,129600
+mlseg_metal,bench_field_period_cycles,129600
+mlseg_metal,cell_area_um2,581466
+mlseg_metal,core_area_um2,2.97369e+06
+mlseg_metal,die_area_um2,2.99839e+06
+mlseg_metal,excepted_endpoints,2386
+mlseg_metal,exceptions,5
+mlseg_metal,hold_slack_ns,0.061395
+mlseg_metal,max_delays_ns,48.695
+mlseg_metal,period_ns,8.695
+mlseg_metal,power_mw,145.076
+mlseg_metal,setup_slack_ns,0.095731
+mlseg_metal,synth_cells,26397
+mlseg_metal,timed_endpoints,23340
+mlseg_metal,wire_length_um,2.19685e+06
