@@ -27,11 +27,18 @@ that the label port held a label that was not taken, and a write of 1 to it
 clears it (interface description, section 3.1).
 
 Both revisions hold 46 spare groups of 13 cells for metal-only fixes
-(specification, section 11.6). Stepping 1 draws about 20 cells from the
-groups beside the register file and the label pins (specification, section
-12.3), which leaves at least 40 full groups for a later stepping. Its layout
-is not yet signed off: on release 1.2's base the route of its changed nets
-leaves four spacing violations, so no GDS of the stepping is handed off.
+(specification, section 11.6). Stepping 1 uses 25 cells from 8 groups
+(``spare_regs_0``, ``spare_stage1_1``, ``spare_stage1_2``, ``spare_stats_0``,
+``spare_out_1``, ``spare_out_2``, and the buffers of ``spare_spine_3`` and
+``spare_spine_4``; run r31, ``metal_spares.txt`` of the stepping's build),
+so 38 groups are still full for a later stepping, among them every group of
+stages 2 to 5, the table tile and the input area, and ``spare_out_0``,
+``spare_stage1_0`` and ``spare_spine_1`` near the register file and the
+label pins. The stepping changes metal and via layers only: Metal1 to
+Metal5 and Via1 to Via4, 9 of the 21 masks that differ between the
+stepping's and revision 1's GDS (``make metal-mask-diff``); the base layers,
+ports, pins and outline are those of revision 1, and its views are written
+with revision 1's by ``make handoff``.
 
 2 Outline and keep-out
 ======================

@@ -891,38 +891,47 @@ alone.
 12.3 Metal-only implementation
 ------------------------------
 
-The stepping is built on revision 1's final database by ``make metal-flow``.
-No cell is added, moved, resized or removed. Spare groups beside the
-register file and the label pins carry the change, and the register file's bit 0 of ``MIN_RUN`` is stored inverted, so
-that its reset to 0 reads 3 through two XNOR cells, each with one input on
-its group's tie. Each function takes the first free cell of its kind from a
-list of groups, as the table below gives. A cell is free when another net's
-Metal2 leaves a via's width of its output pin open.
+The stepping is built on revision 1's final database by ``make metal-flow``
+(``make metal-layout`` on a base that is already built). No cell is added,
+moved, resized or removed. Spare groups beside the register file and the
+label pins carry the change, and the register file's bit 0 of ``MIN_RUN``
+is stored inverted, so that its reset to 0 reads 3 through two XNOR cells,
+each with one input on its group's tie. Each function takes the first free
+cell of its kind from a list of groups, as the table below gives. A cell is
+free when another net's Metal2 leaves a via's width of its output pin open.
 
 ================  ======================================  ===========================================
 Function          Groups, in order                        Cells
 ================  ======================================  ===========================================
 Register decodes  ``spare_regs_0``, ``spare_stage1_2``,   ``ID`` bit 12 (AOI21, inverter), ``STATUS``
-                  ``spare_stage1_1``, ``spare_stage1_0``  write decode (NOR2, NAND2, inverter),
-                                                          ``MIN_RUN`` input (XNOR2)
+                  ``spare_stage1_1``, ``spare_stats_0``,  write decode (NOR2, NAND2, inverter),
+                  ``spare_stage1_0``, ``spare_spine_1``   ``MIN_RUN`` input (XNOR2)
 Read path         ``spare_stage1_2``, ``spare_regs_0``,   clear request (NOR2), bit 3 read (NAND2,
-                  ``spare_stage1_1``, ``spare_stage1_0``  two inverters, AOI21), ``MIN_RUN`` output
-                                                          (XNOR2)
+                  ``spare_stage1_1``, ``spare_stats_0``,  two inverters, AOI21), ``MIN_RUN`` output
+                  ``spare_stage1_0``, ``spare_spine_1``   (XNOR2)
 Stall flag        ``spare_out_2``, ``spare_out_1``,       stall term (inverter, NOR2), next value
-                  ``spare_out_0``                         (AOI21, inverter), flip-flop
+                  ``spare_out_0``, ``spare_stage4_3``,    (AOI21, inverter), flip-flop, buffer that
+                  ``spare_stage5_0``                      drives the flag to the read path
 Clear copy        ``spare_out_1``, ``spare_out_2``,       flip-flop, inverter, NAND2
-                  ``spare_out_0``
+                  ``spare_out_0``, ``spare_stage4_3``,
+                  ``spare_stage5_0``
 ================  ======================================  ===========================================
 
 The stall term takes ``lbl_valid`` and ``lbl_ready`` from the port nets at
-the east edge. Only the nets whose pins the change touches lose their wires,
-the tie nets of the used inputs among them. They are routed again
-with every other net held as fixed special wiring, so that no other wire
-moves, and their wires are then written into revision 1's database.
-Sign-off judges the stepping against its own RTL, with base layers, ports,
-pins, pin order and outline frozen against revision 1, and ``make
-mask-diff`` compares the two GDS files layer by layer. On release 1.2's
-base (run r30) the route of the changed nets still leaves four Metal2
-spacing violations at pins of the register file, so the stepping has no
-signed-off layout yet.
+the east edge. The flag crosses the die from the label pins to the register
+file's read data, so its group's buffer drives the crossing (from the spare
+flip-flop itself the slew at the far end was 2.77 ns against the slow
+corner's 2.51 ns limit).
+
+The nets whose pins the change touches are the only ones routed. A net that
+loses a pin, a spare tie net among them, loses its wire and is routed again
+in full. A net that only gains pins keeps its wire, and the router draws a
+branch from each new pin to that wire's Metal3 or a higher layer; a branch
+joined on Metal2 would add its Metal2 to the old gates' antenna. The route
+runs in a session of its own with every other net held as fixed special
+wiring, so that no other wire moves, and its wires are then written into
+revision 1's database, each branch joined to its kept wire. Sign-off judges
+the stepping against its own RTL, with base layers, ports, pins, pin order
+and outline frozen against revision 1, and ``make mask-diff`` compares the
+two GDS files layer by layer.
 

@@ -314,6 +314,16 @@ stage does not give.
      - 115 over line buffers, 0 elsewhere; final revision 4 elsewhere (5 tracks)
      - 0 (both revisions)
      - 581,466
+   * - r31
+     - ``5134137``
+     - stepping 1 on r30's base, routed, GDS, sign-off (trials m7 to m12 and r31a before it)
+     - 2,075 x 1,445 die
+     - +0.096
+     - 0
+     - +0.061
+     - --
+     - 0 (51 changed nets)
+     - 581,466
 
 Records:
 
@@ -331,3 +341,4 @@ Records:
 * ``r17_r21_release.rst``: rebuild of release 1.0, antenna and hold closure, release 1.0.1
 * ``r22_r23_clock_trials.rst``: clock tree trials, stage 2's density guide, release 1.1 (r24)
 * ``r26_r30_spare_cells.rst``: spare cells, the metal-only stepping and release 1.2
+* ``r31_r32_stepping.rst``: stepping 1 on release 1.2's base and the release run

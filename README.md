@@ -14,28 +14,34 @@ the interpolator. It is one flat hardened block in IHP SG13G2 at 115 MHz, with
 
 Release 1.2 adds 46 groups of spare cells to both revisions (598 cells,
 8,680 um2), for metal-only fixes once the base layers are committed, and
-starts stepping 1 of revision 1, a metal-only change of three registers
-(`ID` stepping field, `MIN_RUN` reset 3, `STATUS[3]` `LABEL_STALL`). Run r30
-is one `make signoff THREADS=8` from a clean clone of commit `7021e72`. In
-both revisions every sign-off check passed but the record, whose figures had
-moved from release 1.1's. `runs/signoff.csv` was recorded from those builds
-in a commit of its own (`aa7a68f`), and `signoff run --release` then gave
-SIGNOFF PASS on each, with 30 checks in the base and 31 in the final
-revision. `make handoff` and `make clock-report` wrote both revisions'
-views and clock figures from r30.
+makes stepping 1 of revision 1, a metal-only change of three registers
+(`ID` stepping field, `MIN_RUN` reset 3, `STATUS[3]` `LABEL_STALL`) on 25 of
+those cells. Run r32 is one `make signoff THREADS=8` from a clean clone of
+commit `97acd88`, which built both revisions, and the stepping on the
+base's final database. Both revisions signed off
+in it, the base with SIGNOFF PASS (30 checks) and the final revision with
+SIGNOFF PASS (31 checks). The stepping passed every sign-off check but the record,
+since that checkout's `runs/signoff.csv` had no row for it yet, so `make
+signoff` exited 1 on it alone. Its figures had been recorded from run r31
+(commit `679ddee`, `runs/signoff.csv` alone), and `signoff run --record` on
+r32's three builds wrote the same values again, so no further record commit
+was needed: r32's base database equals r30's byte for byte. `signoff run
+--release` at `679ddee` on r32's builds then gave SIGNOFF PASS on all three:
+30 checks in the base, 31 in the final revision and 31 in the stepping. `make handoff` and `make
+clock-report` wrote the views and clock figures of all three from r32.
 
-The stepping is not signed off. Its RTL and testbench patches pass
-`signoff run --only lock,design,bench` (16 of 16 bench runs), and on the
-layout of trial r26 its changed netlist passed `equiv`, `rtl` and `frozen`
-(base layers frozen, 0 cells added, moved, resized or removed, and only the
-41 changed nets rerouted). In r30 its stage found no free inverter near the
-register file and stopped. With a group's XNOR2 allowed as an inverter and
-more groups to draw on (commit `08bb56f`), the change is made on r30's base,
-but the route of the changed nets leaves four Metal2 spacing violations at
-pins of register-file nets that the change taps, beside wires that it may
-not move. No database of the stepping exists, so `make signoff` exits 1 on
-it. It stands in `signoff/pending`, with the attempts in
-`runs/r26_r30_spare_cells.rst`.
+Stepping 1 was first built on r30's base (run r31, `make metal-layout
+metal-checks` at commit `5134137`), with the same result as in r32. Its
+change uses 25 spare cells from 8 groups and no other cell: 51 nets
+changed, of which 11 keep their wires and gain a branch, 9,504 um of new
+wire routed with every other net held, 9 of 21 masks changed (Metal1 to
+Metal5, Via1 to Via4). Sign-off of `signoff/mlseg_metal.toml` passed
+`frozen` with base layers, ports, pins, pin order and outline against
+revision 1, 0 cells added, moved, resized or removed, `nets_rerouted` 51,
+equal to the change's list, DRC 0 and LVS matched; the scan simulation, the
+four-state reset check and the mask difference passed. The route method
+that got there, and the trials before it, are in
+`runs/r31_r32_stepping.rst`.
 
 Release 1.2 also fixes two findings of the review of 1.1. The antenna and ECO
 helpers put back each cell's own placement status, and `make stage-record`
@@ -62,7 +68,9 @@ judged flat.
 The table below holds each target of the specification against run r30
 (`make signoff` from a clean clone of `7021e72`), for the base and the final
 revision, read by `signoff` unless a row names one of the project's own
-scripts. The stepping has no layout (see Status).
+scripts. Release run r32 rebuilt both revisions' final databases byte for
+byte equal to r30's, with the same figures. Stepping 1 keeps the base's
+cells; its own figures are in the release 1.2 table below.
 
 | Target | Specification | Base (r30) | Final revision (r30) | Met |
 |---|---|---|---|---|
@@ -103,14 +111,17 @@ cells are `make clock-report`'s count on the final database, spare figures
 |---|---|---|---|---|---|---|---|
 | Spare cells, area | at most 2.5% of cells and 2% of area | none | 598 cells (1.86%), 8,680 um2 (1.49%) | none | 598 cells (1.79%), 8,680 um2 (1.45%) | -- | yes |
 | Register to a full group | at most 150 um | none | 133.7 um (95th percentile 103.3) | none | 136.3 um (95th percentile 104.3) | -- | yes |
-| Setup, slow corner | at least +0.10 ns | +0.387 ns | +0.096 ns | +0.569 ns | +0.152 ns | none | base no |
-| Hold, every corner | at least +0.05 ns | +0.060 ns | +0.061 ns | +0.054 ns | +0.060 ns | none | yes |
+| Setup, slow corner | at least +0.10 ns | +0.387 ns | +0.096 ns | +0.569 ns | +0.152 ns | +0.096 ns (r31) | base and stepping no |
+| Hold, every corner | at least +0.05 ns | +0.060 ns | +0.061 ns | +0.054 ns | +0.060 ns | +0.061 ns (r31) | yes |
 | Hold cells | at most 10% above 1.1 | 591 | 719 (+22%) | 485 | 671 (+38%) | -- | no |
 | Standard-cell area | 1.1's plus the spares, within 0.5% | 570,966 um2 | 581,466 um2 (+0.31%) | 586,730 um2 | 598,211 um2 (+0.47%) | -- | yes |
 | Workload power, typical | at most 1% above 1.1 | 144.55 mW | 145.13 mW (+0.40%) | 144.99 mW | 145.97 mW (+0.67%) | -- | yes |
 | Stage regions | at most 65% in both readings | 61.2% | 63.1% | 57.0% | 58.0% | -- | yes |
 | Stages with a fixed cell moved | 0 (`make stage-record`) | not counted | 0 | not counted | 0 | -- | yes |
-| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS | PASS (30 checks); `make signoff` exits 1 on the stepping | PASS | PASS (31 checks) | not built | no |
+| Masks changed (stepping) | metal and via layers only, counted (`make metal-mask-diff`) | -- | -- | -- | -- | 9 of 21: Metal1 to Metal5, Via1 to Via4 (r31) | yes |
+| Nets rerouted (stepping) | only those that the change touches (`nets_rerouted`) | -- | -- | -- | -- | 51, the change's 51 nets (r31) | yes |
+| Cells added, moved, resized or removed (stepping) | none (`frozen`) | -- | -- | -- | -- | 0 (r31) | yes |
+| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS | PASS (30 checks, r30 and r32) | PASS | PASS (31 checks, r30 and r32) | PASS (31 checks, r31 and r32); `make signoff` of r32 exited 1 on the stepping's record row, which its checkout did not hold yet | stepping yes; `make signoff` exit 0 not yet shown |
 
 ## Known weaknesses
 
@@ -130,10 +141,11 @@ The items below were found by the mutant runs, a review or reasoning.
 | Scan order after the tree | a scan link that setup repair had put behind a buffer is joined to the flip-flop's output again, and its buffer removed (6 in the trials); the cell column of the chain file is written by the clock stage, so a flip-flop resized later (23 in r30's base) keeps its old master there, which the scan simulation counts but does not fail |
 | Antenna split buffers | the last antenna remedy, a buffer before a gate, finds its pin through timing queries, which miss a pin whose name holds escaped brackets; the route stage then stops on the violation left (never reached in a release run) |
 | Spare groups and the clock tree | the tree's estimate at global route moved with every placement of the groups (skew 0.57 ns in r24, 1.03 ns with the groups on the channels' centre lines, 0.75 ns 25 um off them, 0.97 ns with the spare flip-flops hung on leaves after the tree), and hold cells and area followed it |
-| Stepping's route | the router drops the regular wires of nets that it treats as special, and stopped in its access-point update when it routed in a session read from the database, so the stage routes in a session read from DEF and writes the routed nets' wires into revision 1's database itself; a tapped net is rerouted whole, and in the register file's crowded pins that left four spacing violations on r30's layout (runs/r26_r30_spare_cells.rst) |
-| `LABEL_STALL` clear | the clear request is decoded from register-file flip-flops without a register and crosses to the `clk` flip-flop at the output port over about 1.7 mm of spare gates and wire; it is timed as a synchronous path of one `clk` period |
+| Stepping's route | the router drops the regular wires of nets that it treats as special, and stopped in its access-point update when it routed in a session read from the database, so the stage routes in a session read from DEF, with every other net copied into special wiring, and writes the routed nets' wires into revision 1's database itself; the copy must keep each box's shape type (type NONE is read 0.1 um longer at both ends) and the router's patches, which the wire iterator passes over, so a wire kind that the copy misses would again show first at sign-off's routing check (runs/r31_r32_stepping.rst) |
+| Stepping's branches | a net that only gains pins keeps its wire and is joined by a branch on Metal3 or higher; a net that loses a pin (the groups' tie nets, the rewired read data) is routed again whole, and in crowded rows such a net may find no clean access among wires that may not move |
+| `LABEL_STALL` clear | the clear request is decoded from register-file flip-flops without a register and crosses to the `clk` flip-flop at the output port over about 2 mm of spare gates, two spare buffers and wire; it is timed as a synchronous path of one `clk` period (stage timing: +3.1 ns or more on the change's paths, r31) |
 | Stepping's testbench | a read of `STATUS` within two `clk` edges of a change of `LABEL_STALL` accepts either value of bit 3; the sweep of one stall edge round the clearing write checks every edge exactly |
-| Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures, so a rebuild is judged by its figures and checks, not by database sums |
+| Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures; r30 and r32, from commits whose flow files are equal, gave final databases of both revisions equal byte for byte, so a rebuild is judged by its figures and checks, not by database sums |
 | Hold repair on routed nets | repair reads a net that it has touched on estimated wires and can call an endpoint fixed without keeping a cell; the ECO stage pads such endpoints with a delay cell (one in the base in r24) |
 
 ## Layout of the repository
@@ -190,11 +202,13 @@ builds stepping 1 from the base's final database (`make metal-signoff`,
 `METAL=0` to leave it out): the change on spare cells, its route, the layout
 checks, `make mask-diff` against the base's GDS, the scan simulation, the
 four-state check and sign-off, which also compares its count of rerouted nets
-with the change's list. In r30 the base took 73 minutes to the end of its
-sign-off on 8 threads (`THREADS=8`), and both revisions 1 hour 51 minutes.
+with the change's list (`make metal-layout metal-checks` builds and checks
+the stepping on a base that is already built). In r30 the base took 73
+minutes to the end of its sign-off on 8 threads (`THREADS=8`), and both
+revisions 1 hour 51 minutes; r32, with the stepping, 1 hour 47 minutes.
 `make handoff` then writes the GDS, LEF, Liberty and SPEF of each corner
 from its own extraction, netlists and SDC of both modes (with `BUILD=` the
-folder of each revision), and `make clock-report` the insertion delay, skew,
+folder of each revision or of the stepping, `build/metal`), and `make clock-report` the insertion delay, skew,
 tree cells and hold cells (`make clock-report-demo` shows the report failing
 on a tree with one leaf buffer cut off). `make spare-report-demo` and `make
 mask-diff-demo` show those reports failing on a database with one spare
@@ -202,5 +216,6 @@ group removed and on a GDS with one cell moved. `make pictures`, `make
 spare-picture` and `make nets-picture` draw a build's layout picture, clock
 tree, spare groups and listed nets. The pictures in `runs/` from this
 release are `layout.png` (base of r30, above), `spare_groups.png` (base of
-r30) and `r26_m4_stepping_nets.png` (the stepping's changed nets on trial
-r26's base).
+r30), `r31_stepping_nets.png` (stepping 1's changed nets and the spare
+groups in use, run r31) and `r26_m4_stepping_nets.png` (the changed nets on
+trial r26's base).
