@@ -324,6 +324,16 @@ stage does not give.
      - --
      - 0 (51 changed nets)
      - 581,466
+   * - r32
+     - ``97acd88``
+     - release run: both revisions signed off, databases equal to r30's; stepping signed off but its record row, which the checkout lacked
+     - 2,075 x 1,445 die
+     - +0.096
+     - 0
+     - +0.061
+     - as r30
+     - 0 (both revisions, stepping 51 changed nets)
+     - 581,466
 
 Records:
 
