@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. r31_r32_stepping.rst : stepping 1 on release 1.2's base, release run
+.. r31_r32_stepping.rst : stepping 1 on release 1.2's base, release runs
 .. ==========================================================================
 
 =====================================================
-r31 and r32 Stepping 1 and the Release Run
+r31 to r33 Stepping 1 and the Release Runs
 =====================================================
 
 1 Where r30 stopped
@@ -139,3 +139,13 @@ builds wrote exactly the values already committed for all three, so r32
 needs no record commit of its own, and ``signoff run --release`` ran at
 ``679ddee``. ``make handoff`` and ``make clock-report`` wrote the views and
 clock figures of the three builds.
+
+5 Release run r33
+=================
+
+Run r33 is one ``make signoff THREADS=8`` from a clean clone of ``cf7e3de``,
+whose ``runs/signoff.csv`` holds the records of all three configurations.
+It gave SIGNOFF PASS on the base (30 checks), the final revision (31) and
+the stepping (31), every record check passing, and ``make signoff`` exited
+0 after 1 hour 40 minutes. Its final databases of both revisions equal
+r30's and r32's byte for byte.

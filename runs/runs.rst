@@ -334,6 +334,16 @@ stage does not give.
      - as r30
      - 0 (both revisions, stepping 51 changed nets)
      - 581,466
+   * - r33
+     - ``cf7e3de``
+     - release run: SIGNOFF PASS on both revisions and the stepping, ``make signoff`` exit 0
+     - 2,075 x 1,445 die
+     - +0.096
+     - 0
+     - +0.061
+     - as r30
+     - 0 (both revisions, stepping 51 changed nets)
+     - 581,466
 
 Records:
 
@@ -351,4 +361,4 @@ Records:
 * ``r17_r21_release.rst``: rebuild of release 1.0, antenna and hold closure, release 1.0.1
 * ``r22_r23_clock_trials.rst``: clock tree trials, stage 2's density guide, release 1.1 (r24)
 * ``r26_r30_spare_cells.rst``: spare cells, the metal-only stepping and release 1.2
-* ``r31_r32_stepping.rst``: stepping 1 on release 1.2's base and the release run
+* ``r31_r32_stepping.rst``: stepping 1 on release 1.2's base and the release runs r32 and r33

@@ -27,8 +27,12 @@ signoff` exited 1 on it alone. Its figures had been recorded from run r31
 r32's three builds wrote the same values again, so no further record commit
 was needed: r32's base database equals r30's byte for byte. `signoff run
 --release` at `679ddee` on r32's builds then gave SIGNOFF PASS on all three:
-30 checks in the base, 31 in the final revision and 31 in the stepping. `make handoff` and `make
-clock-report` wrote the views and clock figures of all three from r32.
+30 checks in the base, 31 in the final revision and 31 in the stepping.
+`make handoff` and `make clock-report` wrote the views and clock figures of
+all three from r32. Run r33, one `make signoff THREADS=8` from a clean clone
+of `cf7e3de` (which holds the stepping's record), gave SIGNOFF PASS on all
+three, with every record check passing, and exited 0 in 1 hour 40 minutes;
+its final databases of both revisions again equal r30's byte for byte.
 
 Stepping 1 was first built on r30's base (run r31, `make metal-layout
 metal-checks` at commit `5134137`), with the same result as in r32. Its
@@ -50,7 +54,9 @@ unless each count is 0 (r30: 0 in every stage). The stitch stage writes its
 own chain file and the clock stage alone writes `scan_chains.tsv`, and the
 scan simulation traces every chain in the netlist against that file.
 
-Release 1.1 is commit `eeb8018` (record `f86a004`); `git checkout eeb8018`
+Release 1.2 is commit `cf7e3de` (record `679ddee`); `git checkout cf7e3de`
+and `make signoff THREADS=8` rebuild both revisions and the stepping (run
+r33). Release 1.1 is commit `eeb8018` (record `f86a004`); `git checkout eeb8018`
 and `make signoff THREADS=8` rebuild it. Release 1.0.1 is commit `f79d95c`
 and rebuilds the same way.
 
@@ -121,7 +127,7 @@ cells are `make clock-report`'s count on the final database, spare figures
 | Masks changed (stepping) | metal and via layers only, counted (`make metal-mask-diff`) | -- | -- | -- | -- | 9 of 21: Metal1 to Metal5, Via1 to Via4 (r31) | yes |
 | Nets rerouted (stepping) | only those that the change touches (`nets_rerouted`) | -- | -- | -- | -- | 51, the change's 51 nets (r31) | yes |
 | Cells added, moved, resized or removed (stepping) | none (`frozen`) | -- | -- | -- | -- | 0 (r31) | yes |
-| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS | PASS (30 checks, r30 and r32) | PASS | PASS (31 checks, r30 and r32) | PASS (31 checks, r31 and r32); `make signoff` of r32 exited 1 on the stepping's record row, which its checkout did not hold yet | stepping yes; `make signoff` exit 0 not yet shown |
+| Verdict | SIGNOFF PASS with `--release`, `make signoff` exits 0 | PASS | PASS (30 checks, r30 and r32) | PASS | PASS (31 checks, r30 and r32) | PASS (31 checks, r31 and r32); `make signoff` exited 0 in r33 with all three at SIGNOFF PASS (r32 exited 1 on the stepping's record row, which its checkout did not hold yet) | yes |
 
 ## Known weaknesses
 
@@ -205,7 +211,8 @@ four-state check and sign-off, which also compares its count of rerouted nets
 with the change's list (`make metal-layout metal-checks` builds and checks
 the stepping on a base that is already built). In r30 the base took 73
 minutes to the end of its sign-off on 8 threads (`THREADS=8`), and both
-revisions 1 hour 51 minutes; r32, with the stepping, 1 hour 47 minutes.
+revisions 1 hour 51 minutes; r32 and r33, with the stepping, 1 hour 47 and
+1 hour 40 minutes.
 `make handoff` then writes the GDS, LEF, Liberty and SPEF of each corner
 from its own extraction, netlists and SDC of both modes (with `BUILD=` the
 folder of each revision or of the stepping, `build/metal`), and `make clock-report` the insertion delay, skew,
