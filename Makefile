@@ -25,7 +25,7 @@ SETTINGS := flow/settings.tcl
 
 .PHONY: synth floorplan scan pdn spare global_place stitch place cts global_route detailed_route route eco \
         final gds gds-check gds-check-demo picture flow report check-constraints acceptance-demo stage-record \
-        check-floorplan check-floorplan-demo ci-flow clean-flow
+        check-floorplan check-floorplan-demo check-chains-demo ci-flow clean-flow
 
 # --------------------------------------------------------------------------
 # Stage runner
@@ -233,7 +233,38 @@ check-floorplan-demo: place
 	    echo "check-floorplan-demo: the check failed on the $$fault fault, as it must"; \
 	done
 
-ci-flow: place report check-constraints check-floorplan
+# Shows that each chain rule of the floorplan check fails on a copy of the
+# placed database with a known scan fault, and that the constraint check
+# fails on the open scan pin.
+SCAN_FAULTS := open:^open.scan.pins ends:^scan.chains skip:^flip-flops.on.one.chain \
+               length:^chain.lengths lockup:^lockup.latch enable:^scan.enable
+
+check-chains-demo: place
+	@rm -rf $(BUILD)/demo_scan && mkdir -p $(LOGS) $(BUILD)/demo_scan
+	@for entry in $(SCAN_FAULTS); do \
+	    fault=$${entry%%:*}; rule=$${entry#*:}; db=$(BUILD)/demo_scan/$$fault.odb; \
+	    FAULT_IN=$(BUILD)/place.odb FAULT_OUT=$$db FAULT_CHAINS=$(BUILD)/scan_chains_stitch.tsv FAULT=$$fault \
+	        $(OPENROAD) flow/scan_fault.tcl > $(LOGS)/scan_fault_$$fault.log 2>&1 \
+	        || { tail -5 $(LOGS)/scan_fault_$$fault.log; exit 1; }; \
+	    if CHECK_DB=$$db $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_chains_$$fault.log 2>&1; then \
+	        echo "check-chains-demo: the check passed the $$fault fault"; exit 1; \
+	    fi; \
+	    if ! grep -E "$$rule" $(LOGS)/check_chains_$$fault.log | grep -q FAIL; then \
+	        echo "check-chains-demo: the $$fault fault failed, but not by its rule"; exit 1; \
+	    fi; \
+	    grep -E "$$rule" $(LOGS)/check_chains_$$fault.log | grep FAIL; \
+	    echo "check-chains-demo: the check failed on the $$fault fault, as it must"; \
+	done
+	@if CHECK_DB=$(BUILD)/demo_scan/open.odb CHECK_MODE=func $(OPENROAD) flow/check_constraints.tcl \
+	        > $(LOGS)/check_constraints_open.log 2>&1; then \
+	    echo "check-chains-demo: the constraint check passed an open scan pin"; exit 1; \
+	fi
+	@grep -q "^func: 1 open scan pins" $(LOGS)/check_constraints_open.log || \
+	    { echo "check-chains-demo: the constraint check failed, but not on the open scan pin"; exit 1; }
+	@grep "^func: 1 open scan pins" $(LOGS)/check_constraints_open.log
+	@echo "check-chains-demo: the constraint check failed on the open scan pin, as it must"
+
+ci-flow: place report check-constraints check-floorplan check-chains-demo
 
 clean-flow:
 	rm -rf $(BUILD)

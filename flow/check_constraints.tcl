@@ -40,9 +40,19 @@ sta::with_output_to_variable setup_log {
         -no_output_delay -multiple_clock -loops -generated_clocks
 }
 
-# Scan inputs of flip-flops stay open until the chains are stitched, and an
-# open pin has nothing to constrain. They are counted apart.
-set unstitched 0
+# Every stage from stitch on holds complete chains, so an open scan pin is
+# a fault here, whether or not the timing check lists it.
+set open_scan_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    foreach pin {SCD SCE} {
+        if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend open_scan_pins "[$inst getName]/$pin" }
+    }
+}
+puts "$mode: [llength $open_scan_pins] open scan pins"
+foreach name [lrange $open_scan_pins 0 19] { puts "  $name" }
+if {[llength $open_scan_pins]} { incr failures }
+
 set problems {}
 set heading ""
 foreach line [split $setup_log \n] {
@@ -51,18 +61,9 @@ foreach line [split $setup_log \n] {
         set heading $line
         continue
     }
-    set name [string trim $line]
-    if {[string match *unconstrained* $heading] && [regexp {/(SCD|SCE)$} $name]} {
-        set pin [sta::find_pin $name]
-        if {$pin ne "NULL" && [$pin net] eq "NULL"} {
-            incr unstitched
-            continue
-        }
-    }
-    dict lappend problems $heading $name
+    dict lappend problems $heading [string trim $line]
 }
 
-puts "$mode: $unstitched open scan pins awaiting stitching"
 dict for {heading names} $problems {
     puts "$mode: $heading"
     foreach name [lrange $names 0 19] { puts "  $name" }

@@ -110,10 +110,14 @@ final-layout-checks:
 COMPARE_STAGE ?= final
 FINAL_DEMO    := $(FINAL_BUILD)/demo
 
+# Chains are checked only where they are stitched.
+PRE_STITCH_STAGES := floorplan scan pdn spare global_place
+CHECK_CHAINS      := $(if $(filter $(COMPARE_STAGE),$(PRE_STITCH_STAGES)),0,1)
+
 final-check-floorplan:
 	@mkdir -p $(FINAL_BUILD)/logs
 	CHECK_DB=$(FINAL_BUILD)/$(COMPARE_STAGE).odb CHECK_BASE=$(BASE_BUILD)/$(COMPARE_STAGE).odb CHECK_FINAL_SHARE=0 \
-	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	    CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(FINAL_BUILD)/logs/check_floorplan_compare.log | sed -n '/^Check /,$$p'
 
 define MOVE_MACRO_TCL
@@ -144,7 +148,7 @@ final-check-floorplan-demo: $(FINAL_DEMO)/move_macro.tcl
 	MOVE_IN=$(FINAL_BUILD)/$(COMPARE_STAGE).odb MOVE_OUT=$(FINAL_DEMO)/moved.odb \
 	    openroad -no_splash -exit $(FINAL_DEMO)/move_macro.tcl > $(FINAL_BUILD)/logs/move_macro.log 2>&1
 	@grep "^Moved" $(FINAL_BUILD)/logs/move_macro.log
-	@if CHECK_DB=$(FINAL_DEMO)/moved.odb CHECK_BASE=$(BASE_BUILD)/$(COMPARE_STAGE).odb \
+	@if CHECK_DB=$(FINAL_DEMO)/moved.odb CHECK_BASE=$(BASE_BUILD)/$(COMPARE_STAGE).odb CHECK_CHAINS=$(CHECK_CHAINS) \
 	        $(OPENROAD) scripts/check_floorplan.tcl > $(FINAL_BUILD)/logs/check_floorplan_demo.log 2>&1; then \
 	    echo "final-check-floorplan-demo: the check passed a moved macro"; exit 1; \
 	fi

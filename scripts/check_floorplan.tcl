@@ -364,6 +364,202 @@ if {$unplaced} {
 }
 
 # --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Chains are traced in the netlist from each scan_in port, through buffers
+# and delay cells only, to a scan_out port. The grid stage's database is
+# checked before stitching with CHECK_CHAINS=0.
+set chain_count 8
+
+proc is_scan_flop {inst}  { return [string match sg13g2_sdf* [[$inst getMaster] getName]] }
+proc is_plain_flop {inst} { return [string match sg13g2_df* [[$inst getMaster] getName]] }
+proc is_latch {inst}      { return [string match sg13g2_dllrq* [[$inst getMaster] getName]] }
+proc is_repeater {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
+}
+
+# Scan loads of a net: SCD pins, lockup latch inputs and scan_out ports
+proc scan_loads {net} {
+    set loads {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend loads [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" && [is_scan_flop $inst]} {
+            lappend loads [list flop $inst]
+        } elseif {$pin eq "D" && [is_latch $inst]} {
+            lappend loads [list latch $inst]
+        } elseif {$pin eq "A" && [is_repeater $inst]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} { lappend loads {*}[scan_loads $out] }
+        }
+    }
+    return $loads
+}
+
+# Port that drives a net through buffers and clock gates, or a note of what
+# stops the trace
+set clock_of_net {}
+proc net_source {net} {
+    if {[dict exists $::clock_of_net $net]} { return [dict get $::clock_of_net $net] }
+    set source "undriven"
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set source [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_repeater $inst]} {
+            set input [[$inst findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set input [[$inst findITerm CLK] getNet]
+        } else {
+            set source "driven by $master"
+            break
+        }
+        set source [expr {$input eq "NULL" ? "open input of [$inst getName]" : [net_source $input]}]
+    }
+    dict set ::clock_of_net $net $source
+    return $source
+}
+
+proc pin_source {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    return [expr {$net eq "NULL" ? "open" : [net_source $net]}]
+}
+
+if {![info exists ::env(CHECK_CHAINS)] || $::env(CHECK_CHAINS)} {
+    set scan_flops {}
+    set plain_flops 0
+    set latches {}
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} { lappend scan_flops $inst }
+        if {[is_plain_flop $inst]} { incr plain_flops }
+        if {[is_latch $inst]} { lappend latches $inst }
+    }
+
+    # Open scan pins and the enable
+    set open_pins 0
+    set wrong_enable {}
+    foreach flop $scan_flops {
+        foreach pin {SCD SCE} {
+            if {[[$flop findITerm $pin] getNet] eq "NULL"} { incr open_pins }
+        }
+        set enable [pin_source $flop SCE]
+        if {$enable ne "open" && $enable ne "scan_en"} { lappend wrong_enable "[$flop getName]/SCE: $enable" }
+    }
+    result "open scan pins" "$open_pins of [expr {2 * [llength $scan_flops]}]" 0 [verdict [expr {!$open_pins}]]
+    result "scan enable from scan_en" "[llength $wrong_enable] SCE pins elsewhere" 0 \
+        [verdict [expr {![llength $wrong_enable]}]]
+    foreach problem [lrange $wrong_enable 0 9] { puts "  $problem" }
+
+    # Chains from scan_in[k] to scan_out[k]
+    set visits {}
+    set chain_faults {}
+    set lengths {}
+    set lockups {}
+    set lockup_faults {}
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set bterm [$block findBTerm scan_in\[$k\]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            lappend chain_faults "scan_in\[$k\] missing or open"
+            lappend lengths 0
+            continue
+        }
+        set net [$bterm getNet]
+        set length 0
+        set domain ""
+        set after_latch ""
+        set end ""
+        while {1} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                set end [expr {[llength $loads] ? "a fork after flip-flop $length" : "an open link after flip-flop $length"}]
+                break
+            }
+            lassign [lindex $loads 0] kind element
+            if {$kind eq "port"} {
+                set end $element
+                break
+            }
+            if {[dict exists $visits $element]} {
+                dict lappend visits $element $k
+                set end "[$element getName] reached again"
+                break
+            }
+            dict lappend visits $element $k
+            if {$kind eq "latch"} {
+                lappend lockups $element
+                set after_latch [pin_source $element GATE_N]
+                if {$after_latch ne $domain} {
+                    lappend lockup_faults "[$element getName] on $after_latch behind a $domain flip-flop"
+                }
+                set net [[$element findITerm Q] getNet]
+            } else {
+                incr length
+                set clock [pin_source $element CLK]
+                if {$domain ne "" && $clock ne $domain && $after_latch eq ""} {
+                    lappend lockup_faults "chain $k changes from $domain to $clock at [$element getName] without a latch"
+                } elseif {$after_latch ne "" && $clock eq $after_latch} {
+                    lappend lockup_faults "chain $k has a latch at no change of clock, before [$element getName]"
+                }
+                set domain $clock
+                set after_latch ""
+                set net [[$element findITerm Q] getNet]
+            }
+            if {$net eq "NULL"} {
+                set end "open output of [$element getName]"
+                break
+            }
+        }
+        if {$end ne "scan_out\[$k\]"} { lappend chain_faults "chain $k ends at $end" }
+        lappend lengths $length
+    }
+    result "scan chains" "[expr {$chain_count - [llength $chain_faults]}] of $chain_count whole" \
+        "8, in\[k\] to out\[k\]" [verdict [expr {![llength $chain_faults]}]]
+    foreach problem $chain_faults { puts "  $problem" }
+
+    # Every scan flip-flop on exactly one chain
+    set off_chain 0
+    set on_several 0
+    foreach flop $scan_flops {
+        if {![dict exists $visits $flop]} {
+            incr off_chain
+        } elseif {[llength [dict get $visits $flop]] > 1} {
+            incr on_several
+        }
+    }
+    result "flip-flops on one chain" \
+        "[expr {[llength $scan_flops] - $off_chain - $on_several}] of [expr {[llength $scan_flops] + $plain_flops}]" \
+        "every flip-flop" [verdict [expr {!$off_chain && !$on_several && !$plain_flops}]]
+    if {$off_chain}   { puts "  $off_chain scan flip-flops on no chain" }
+    if {$on_several}  { puts "  $on_several scan flip-flops reached twice" }
+    if {$plain_flops} { puts "  $plain_flops flip-flops without scan" }
+
+    # The stitch stage cuts chains that differ by one flip-flop at most.
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    result "chain lengths" "$shortest to $longest" "at most 1 apart" \
+        [verdict [expr {$longest - $shortest <= 1 && $shortest > 0}]]
+
+    # One lockup latch, where the one mixed chain goes from clk to axi_clk
+    if {[llength $lockups] != 1 || [llength $latches] != 1} {
+        lappend lockup_faults "[llength $lockups] latches on the chains, [llength $latches] in the design"
+    }
+    result "lockup latch" "[llength $lockups] on the chains" "1, at clock change" \
+        [verdict [expr {![llength $lockup_faults]}]]
+    foreach problem [lrange $lockup_faults 0 9] { puts "  $problem" }
+}
+
+# --------------------------------------------------------------------------
 # Utilization and region density
 # --------------------------------------------------------------------------
 

@@ -191,7 +191,13 @@ and the generated cases of both revisions and the stepping,
 `--only lock,design,bench` on the final revision and on the stepping, the
 flow of each revision through global placement with the floorplan and
 constraint checks (the final revision's compared with the base's), and
-`signoff run --early` on the base's placed database. It passed in 8 minutes
+`signoff run --early` on the base's placed database. On the base's placed
+database the floorplan check also traces the scan chains: eight chains from
+`scan_in[k]` to `scan_out[k]`, every scan flip-flop on exactly one chain,
+lengths at most one apart, one lockup latch at the change of clock, every
+scan enable from `scan_en` and no open scan pin, which also fails the
+constraint check. `make check-chains-demo`, part of `make ci`, shows each of
+these rules failing on a copy of that database with one known fault. It passed in 8 minutes
 37 seconds on commit `2e4e61c`.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the ECO stage
