@@ -75,27 +75,28 @@ clock generator must keep the two in phase at the block's pins within the
 insertion-delay difference that the block's timing views state.
 
 The table below gives the insertion delay of the base revision as built in
-run r24 (release 1.1), at the slow and fast corners, as ``make
+run r34 (release 1.2), at the slow and fast corners, as ``make
 clock-report`` measures it with each corner's hand-off SPEF in the functional
 mode. Each arrival is the latency from the clock port to a clock pin, midway
-between its early and late arrival.
+between its early and late arrival. The ``clk`` registers include the lockup
+latch and the spare flip-flops.
 
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4742)    2.691 ns  2.857 ns   3.146 ns  1.177 ns  1.267 ns   1.449 ns
-``clk`` SRAM pins (24)      2.140 ns  2.204 ns   2.423 ns  0.940 ns  0.971 ns   1.113 ns
-``axi_clk`` registers (63)  2.730 ns  2.759 ns   2.829 ns  1.160 ns  1.172 ns   1.198 ns
+``clk`` registers (4788)    2.799 ns  3.043 ns   3.446 ns  1.230 ns  1.366 ns   1.603 ns
+``clk`` SRAM pins (24)      2.273 ns  2.328 ns   2.491 ns  1.003 ns  1.035 ns   1.157 ns
+``axi_clk`` registers (63)  2.804 ns  2.876 ns   2.958 ns  1.190 ns  1.222 ns   1.260 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
-No SRAM is clocked by ``axi_clk``. The SRAMs are clocked about 0.65 ns
+No SRAM is clocked by ``axi_clk``. The SRAMs are clocked about 0.72 ns
 (slow) ahead of the registers of ``clk`` on purpose, for the hold of their
 inputs (specification, section 8.1). The skew between the earliest and the
-latest register is 0.455 ns (slow) and 0.272 ns (fast) on ``clk``. The mean
-arrival at the registers of ``clk`` is 0.098 ns (slow) and 0.095 ns (fast)
-later than that of ``axi_clk``. The ``clk`` tree has 1,365 cells (37,818 um2)
-and the ``axi_clk`` tree 63 (1,943 um2), and hold repair placed 591 hold cells
-(``hold*``) with 9,649 um2 of cell area.
+latest register is 0.646 ns (slow) and 0.372 ns (fast) on ``clk``. The mean
+arrival at the registers of ``clk`` is 0.167 ns (slow) and 0.144 ns (fast)
+later than that of ``axi_clk``. The ``clk`` tree has 1,371 cells (38,017 um2)
+and the ``axi_clk`` tree 65 (1,947 um2), and hold repair placed 719 hold cells
+(``hold*``) with 11,741 um2 of cell area.
 
 The final revision's trees, from the same run and script with
 ``BUILD=build/final``, are given in the next table.
@@ -103,19 +104,21 @@ The final revision's trees, from the same run and script with
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4852)    2.636 ns  2.781 ns   3.114 ns  1.153 ns  1.228 ns   1.407 ns
-``clk`` SRAM pins (24)      1.993 ns  2.108 ns   2.305 ns  0.872 ns  0.927 ns   1.029 ns
-``axi_clk`` registers (81)  2.613 ns  2.740 ns   2.831 ns  1.110 ns  1.162 ns   1.201 ns
+``clk`` registers (4898)    2.725 ns  2.900 ns   3.210 ns  1.210 ns  1.287 ns   1.465 ns
+``clk`` SRAM pins (24)      2.160 ns  2.266 ns   2.335 ns  0.965 ns  1.006 ns   1.034 ns
+``axi_clk`` registers (81)  2.691 ns  2.774 ns   2.827 ns  1.149 ns  1.181 ns   1.207 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
-Its ``clk`` skew is 0.478 ns (slow) and 0.254 ns (fast), ``clk`` arrives
-0.040 ns (slow) and 0.065 ns (fast) after ``axi_clk``, its trees have 1,358
-and 71 cells (37,108 and 2,078 um2), and hold repair placed 485 hold cells
-with 7,920 um2 of cell area.
+Its ``clk`` skew is 0.485 ns (slow) and 0.255 ns (fast), ``clk`` arrives
+0.126 ns (slow) and 0.106 ns (fast) after ``axi_clk``, its trees have 1,393
+and 67 cells (38,315 and 2,103 um2), and hold repair placed 671 hold cells
+with 10,955 um2 of cell area. The SRAMs lead the registers' mean by about
+0.63 ns (slow).
 
 Both resets are active low and may change at any time. Each is synchronized
-inside the block. The minimum pulse lengths and the waits after release are
-in the specification, section 8.2.
+inside the block. Each reset acts at the second edge of its own clock, so both
+clocks must run while a reset is low. The minimum pulse lengths and the waits
+after release are in the specification, section 8.2.
 
 4 Power
 =======
@@ -124,9 +127,9 @@ The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and
 ``VSS``. The chip's grid connects to them from TopMetal2, which the block
 leaves empty. The static IR-drop limit is 3% for each rail, and the drop
 inside the block is part of the chip's budget, since the drops of the levels
-add. Sign-off read 0.11% in the base and 0.09% in the final revision in run
-r24, with the block's own pins as ideal feeds and the power of the sustained
-workload at the typical corner (144.6 and 145.0 mW), so the figure is an
+add. Sign-off read 0.12% in the base and 0.13% in the final revision in run
+r34, with the block's own pins as ideal feeds and the power of the sustained
+workload at the typical corner (145.1 and 146.0 mW), so the figure is an
 estimate of the block's share only.
 
 5 Test
@@ -144,8 +147,8 @@ tied off inside the block.
 ``make handoff`` writes the views of a build from its final database. The
 base revision's views are in ``build/flow/handoff/`` and the final
 revision's, built with ``BUILD=build/final``, in ``build/final/handoff/``.
-Both sets were written from run r24's signed-off builds. Both folders hold the files listed in the table
-below.
+Both sets were written from run r34's signed-off builds. Both folders hold
+the files listed in the table below.
 
 =========================  ==========================================================  ==========================
 View                       Contents                                                    Corner and parasitics
@@ -217,14 +220,17 @@ The items below stand in both delivered revisions.
 ===================================  =====================================================================
 Item                                 Effect for integration
 ===================================  =====================================================================
-Final revision's routing time        its route stage takes 35 minutes against the base's 24; its first
-                                     global route overflows by 8 tracks at the corner of ``lt0`` and
-                                     the spine, which repair clears (r24)
-Clock balance before routing         routed skew 0.455 ns in the base and 0.478 ns in the final
-                                     revision against about 0.27 ns estimated; the port registers lie
-                                     within 0.121 and 0.333 ns of the mean, inside the 0.5 ns window
-SRAM clock lead                      the SRAMs' clock pins arrive about 0.65 ns before the registers'
-                                     mean at the slow corner; a view of the block carries it
+Final revision's routing time        its route stage took 72 minutes on 6 threads against the base's
+                                     27 on 8 (r34); its first global route overflows by 5 tracks in 4
+                                     places at the corner of ``lt0`` and the spine, which repair clears
+Clock balance before routing         the tree is balanced on placement estimates; routed skew at the
+                                     slow corner is 0.646 ns in the base and 0.485 ns in the final
+                                     revision, where global route read 0.747 and 0.669 ns (r34); the
+                                     port registers lie within 0.244 and 0.309 ns of the mean, inside
+                                     the 0.5 ns window
+SRAM clock lead                      the SRAMs' clock pins arrive about 0.72 ns (base) and 0.63 ns
+                                     (final revision) before the registers' mean at the slow corner; a
+                                     view of the block carries it
 IR drop                              computed with ideal feeds at the block's pins; the chip's grid adds
                                      its own drop
 ===================================  =====================================================================

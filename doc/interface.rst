@@ -56,8 +56,8 @@ Port                   Dir   Width  Clock        Edge     External delay
 
 Both streams transfer a beat on a rising ``clk`` edge at which valid and ready
 are both high. Once valid is high it stays high with stable data until the
-transfer, except that a core reset clears ``lbl_valid`` (section 5). Ready may
-rise and fall at any time and never waits for valid.
+transfer, except across a core reset (section 5). Ready may rise and fall at
+any time and never waits for valid.
 
 The formats of ``vec_data`` and ``lbl_data`` are given in the specification,
 sections 2.1 and 2.2. Labels leave in the order of the input blocks, one label
@@ -71,6 +71,12 @@ The register bus is an AXI4-Lite slave with 32-bit data and 8-bit byte
 addresses, clocked by ``axi_clk``. Address bits [1:0] are ignored. A write's
 address and data may arrive in either order or together, and one write and one
 read are handled at a time. ``s_axi_wstrb`` selects the bytes written.
+
+The register file commits a write in the ``axi_clk`` cycle that follows the
+edge completing the later of the AW and W handshakes, and ``s_axi_bvalid``
+rises on the edge that ends that cycle. A following write's address and data
+can be taken while a response waits, and that write commits in the cycle after
+the waiting response's handshake.
 
 A response is ``OKAY`` (0) for an address in the map below and ``SLVERR`` (2)
 for any other address. A read of an unmapped address returns 0, and a write to
@@ -111,22 +117,21 @@ Offset   Name                  Access  Fields                                   
                                        transferred at the label port
 =======  ====================  ======  ==========================================  ========================
 
-``ROW_BLOCKS`` is the learned row length ``L``, or 0 until the first row after a
-core reset has been framed. ``INIT_DONE`` is 1 once the initialization after
-a core reset is complete. ``PROTOCOL_ERROR``, ``INIT_DONE``, ``ROW_BLOCKS``,
-``FIELD_COUNT``, ``UNRELIABLE_COUNT`` and ``LABEL_STALL`` are held in the
-core, so a core reset clears them and a register-file reset does not. A read
-returns them as they stand at the ``axi_clk`` edge that completes the AR
-handshake.
+``ROW_BLOCKS`` is the learned row length ``L``, or 0 until the first row after
+a core reset has been framed. ``INIT_DONE`` is 1 once the initialization after
+a core reset is complete, and it rises one ``clk`` cycle before ``vec_ready``
+first rises after a core reset. ``PROTOCOL_ERROR``, ``INIT_DONE``,
+``ROW_BLOCKS``, ``FIELD_COUNT``, ``UNRELIABLE_COUNT`` and ``LABEL_STALL`` are
+held in the core, so a core reset clears them and a register-file reset does
+not. A read returns them as they stand at the ``axi_clk`` edge that completes
+the AR handshake.
 
 ``LABEL_STALL`` is set at every rising ``clk`` edge at which ``lbl_valid`` is
 1 and ``lbl_ready`` is 0, that is, whenever the label port holds a label that
 is not taken. A write to ``STATUS`` with ``s_axi_wstrb[0]`` set and bit 3 of
 the data at 1 clears it, and a write of 0 to bit 3 changes nothing. The
-register file commits a write in the ``axi_clk`` cycle after it holds both
-address and data, and ``s_axi_bvalid`` rises at the ``axi_clk`` edge that ends
-that cycle. The clear acts at exactly one ``clk`` edge, the one halfway
-through the commit cycle, which is one ``clk`` period before the edge at which
+clear acts at exactly one ``clk`` edge, the one halfway through the write's
+commit cycle (section 3), which is one ``clk`` period before the edge at which
 ``s_axi_bvalid`` rises. A stall sampled at that edge sets the bit again, since
 a set wins over the clear, and so does a stall at any later edge.
 
@@ -138,14 +143,15 @@ spans two byte lanes, and each lane is written only with its strobe set. The
 reset value 4,095 lies above the largest weighted distance, 4,028, so no
 block is unreliable until software lowers it.
 
-``UNRELIABLE_COUNT`` changes in the same cycle as ``FIELD_COUNT``, at the
-transfer of the field's ``eof`` label, and counts that label too. It holds
-the count of one field and does not accumulate. A field holds at most
-129,600 blocks, so 17 bits never wrap. The two counters are separate reads,
-and a field can end between them. To read a matching pair, software reads
-``FIELD_COUNT``, then ``UNRELIABLE_COUNT``, then ``FIELD_COUNT`` again, and
-repeats when the two ``FIELD_COUNT`` values differ. A field whose last label
-is lost to a core reset leaves the count at 0.
+``FIELD_COUNT`` and ``UNRELIABLE_COUNT`` change on the ``clk`` edge after the
+transfer of the field's ``eof`` label, and a read whose AR handshake completes
+on that edge or earlier returns the old count. ``UNRELIABLE_COUNT`` counts the
+``eof`` label too. It holds the count of one field and does not accumulate. A
+field holds at most 129,600 blocks, so 17 bits never wrap. The two counters are
+separate reads, and a field can end between them. To read a matching pair,
+software reads ``FIELD_COUNT``, then ``UNRELIABLE_COUNT``, then ``FIELD_COUNT``
+again, and repeats when the two ``FIELD_COUNT`` values differ. A field whose
+last label is lost to a core reset leaves the count at 0.
 
 4 Concurrent requests
 =====================
@@ -173,9 +179,9 @@ Status read while the core is in reset         ``PROTOCOL_ERROR``, ``INIT_DONE``
 Status read in the cycle in which the core     the read returns the value held on the ``axi_clk`` edge
 reset is asserted or released                  that completes the AR handshake, either before or after
                                                the reset; each field is one or the other
-Read of ``FIELD_COUNT`` or                     the read returns the value held on the ``axi_clk`` edge
-``UNRELIABLE_COUNT`` in the cycle in which     that completes the AR handshake, either the old or the
-a field's ``eof`` label is transferred         new count
+Read of ``FIELD_COUNT`` or                     the old count, since the counts change on the ``clk``
+``UNRELIABLE_COUNT`` in the cycle in which     edge after the transfer (section 3.1)
+a field's ``eof`` label is transferred
 ``lbl_ready`` low at a field boundary          the cascade stops with both fields in it; labels of both
                                                fields leave in order once it rises
 Region-row pass against the stream's           the stream's statistics update and the table readers
@@ -188,15 +194,25 @@ Two table readers due in the same cycle        each has its own slot; the order 
 5 Resets seen at the ports
 ==========================
 
-While ``rst_n`` is low and during the initialization after it, ``vec_ready``
-and ``lbl_valid`` are low, and ``lbl_data`` is not defined. A block whose beat
-was accepted before the reset produces no label. The first beat after the
-initialization must carry ``sof``, and the first field after a core reset
-starts with the initial table of the specification, section 5.4.
+Each reset acts at the second edge of its own clock after it falls
+(specification, section 8.2). The streams can still transfer at the first two
+``clk`` edges after ``rst_n`` falls, and those beats and labels belong to the
+traffic before the reset. ``vec_ready`` and ``lbl_valid`` are low after the
+second edge until the initialization ends, and ``lbl_data`` is not defined.
+A block whose beat was accepted before the reset acts produces no label. The
+first beat after the initialization must carry ``sof``, and the first field
+after a core reset starts with the initial table of the specification,
+section 5.4.
 
-While ``axi_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low. A transfer
-whose address or data handshake completed before the reset gets no response.
+A core reset releases the vector source from its held beat. A beat still
+offered after the initialization is taken then, and without ``sof`` it is
+discarded as a protocol error.
+
+The AXI handshakes can still complete at the first two ``axi_clk`` edges after
+``axi_rst_n`` falls. ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low after the second edge until the
+bus accepts transfers again (specification, section 8.2), and a transfer still
+in progress then gets no further response.
 The configuration registers return to their reset values (``DISTANCE_LIMIT``
 to 0x00000FFF), and ``UNRELIABLE_COUNT`` keeps its value.
 
