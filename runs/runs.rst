@@ -344,6 +344,26 @@ stage does not give.
      - as r30
      - 0 (both revisions, stepping 51 changed nets)
      - 581,466
+   * - r34
+     - ``a0fb522``
+     - release run on a new machine: SIGNOFF PASS on both revisions and the stepping, ``make signoff`` exit 0
+     - 2,075 x 1,445 die
+     - +0.096
+     - 0
+     - +0.061
+     - as r30
+     - 0 (both revisions, stepping 51 changed nets)
+     - 581,466
+   * - r35
+     - ``8e536ed``
+     - checks and sign-off with the chain rules on r34's databases
+     - 2,075 x 1,445 die
+     - +0.096
+     - 0
+     - +0.061
+     - as r30
+     - 0
+     - 581,466
 
 Records:
 
@@ -362,3 +382,4 @@ Records:
 * ``r22_r23_clock_trials.rst``: clock tree trials, stage 2's density guide, release 1.1 (r24)
 * ``r26_r30_spare_cells.rst``: spare cells, the metal-only stepping and release 1.2
 * ``r31_r32_stepping.rst``: stepping 1 on release 1.2's base and the release runs r32 and r33
+* ``r34_r35_scan_checks.rst``: release 1.2 rebuilt on a new machine, scan chains held in CI

@@ -28,11 +28,22 @@ r32's three builds wrote the same values again, so no further record commit
 was needed: r32's base database equals r30's byte for byte. `signoff run
 --release` at `679ddee` on r32's builds then gave SIGNOFF PASS on all three:
 30 checks in the base, 31 in the final revision and 31 in the stepping.
-`make handoff` and `make clock-report` wrote the views and clock figures of
-all three from r32. Run r33, one `make signoff THREADS=8` from a clean clone
+Run r33, one `make signoff THREADS=8` from a clean clone
 of `cf7e3de` (which holds the stepping's record), gave SIGNOFF PASS on all
 three, with every record check passing, and exited 0 in 1 hour 40 minutes;
 its final databases of both revisions again equal r30's byte for byte.
+
+Run r34 repeated `make signoff THREADS=8` from a clean clone of `a0fb522`
+on a new build machine: SIGNOFF PASS on the base (30 checks), the final
+revision (31) and the stepping (31), exit 0 in 2 hours 5 minutes. Its base
+equals r30's byte for byte at every stage, and the final revision's figures
+equal r30's at every stage. `make handoff` and `make clock-report` wrote the
+views and clock figures of both revisions from r34, which the integration
+notes give. Since then, CI also holds the placed design's scan chains (see
+the test command below). Run r35, `make signoff THREADS=8` at `8e536ed` in
+r34's build folder, found every stage's inputs unchanged and repeated the
+checks with those rules: SIGNOFF PASS on all three again, every chain rule passing on each final database, exit 0 in 46 minutes. The records are in
+`runs/r34_r35_scan_checks.rst`.
 
 Stepping 1 was first built on r30's base (run r31, `make metal-layout
 metal-checks` at commit `5134137`), with the same result as in r32. Its
@@ -151,7 +162,7 @@ The items below were found by the mutant runs, a review or reasoning.
 | Stepping's branches | a net that only gains pins keeps its wire and is joined by a branch on Metal3 or higher; a net that loses a pin (the groups' tie nets, the rewired read data) is routed again whole, and in crowded rows such a net may find no clean access among wires that may not move |
 | `LABEL_STALL` clear | the clear request is decoded from register-file flip-flops without a register and crosses to the `clk` flip-flop at the output port over about 2 mm of spare gates, two spare buffers and wire; it is timed as a synchronous path of one `clk` period (stage timing: +3.1 ns or more on the change's paths, r31) |
 | Stepping's testbench | a read of `STATUS` within two `clk` edges of a change of `LABEL_STALL` accepts either value of bit 3; the sweep of one stall edge round the clearing write checks every edge exactly |
-| Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures; r30 and r32, from commits whose flow files are equal, gave final databases of both revisions equal byte for byte, so a rebuild is judged by its figures and checks, not by database sums |
+| Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures; r30 and r32, from commits whose flow files are equal, gave final databases of both revisions equal byte for byte; r34, on another machine, rebuilt the base byte for byte, and the final revision with other bytes from global route on but equal figures, so a rebuild is judged by its figures and checks, not by database sums |
 | Hold repair on routed nets | repair reads a net that it has touched on estimated wires and can call an endpoint fixed without keeping a cell; the ECO stage pads such endpoints with a delay cell (one in the base in r24) |
 
 ## Layout of the repository
@@ -197,8 +208,9 @@ database the floorplan check also traces the scan chains: eight chains from
 lengths at most one apart, one lockup latch at the change of clock, every
 scan enable from `scan_en` and no open scan pin, which also fails the
 constraint check. `make check-chains-demo`, part of `make ci`, shows each of
-these rules failing on a copy of that database with one known fault. It passed in 8 minutes
-37 seconds on commit `2e4e61c`.
+these rules failing on a copy of that database with one known fault. It
+passed in 12 minutes 8 seconds on commit `8e536ed`, beside a `make signoff`
+run.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the ECO stage
 included, for the base and for the final revision, whose flow runs beside
@@ -218,7 +230,7 @@ with the change's list (`make metal-layout metal-checks` builds and checks
 the stepping on a base that is already built). In r30 the base took 73
 minutes to the end of its sign-off on 8 threads (`THREADS=8`), and both
 revisions 1 hour 51 minutes; r32 and r33, with the stepping, 1 hour 47 and
-1 hour 40 minutes.
+1 hour 40 minutes, and r34, on another machine, 2 hours 5 minutes.
 `make handoff` then writes the GDS, LEF, Liberty and SPEF of each corner
 from its own extraction, netlists and SDC of both modes (with `BUILD=` the
 folder of each revision or of the stepping, `build/metal`), and `make clock-report` the insertion delay, skew,
