@@ -33,8 +33,8 @@ of `cf7e3de` (which holds the stepping's record), gave SIGNOFF PASS on all
 three, with every record check passing, and exited 0 in 1 hour 40 minutes;
 its final databases of both revisions again equal r30's byte for byte.
 
-Run r34 repeated `make signoff THREADS=8` from a clean clone of `a0fb522`
-on a new build machine: SIGNOFF PASS on the base (30 checks), the final
+Run r34 repeated `make signoff THREADS=8` from a clean clone of `a0fb522` on
+a new build machine: SIGNOFF PASS on the base (30 checks), the final
 revision (31) and the stepping (31), exit 0 in 2 hours 5 minutes. Its base
 equals r30's byte for byte at every stage, and the final revision's figures
 equal r30's at every stage. `make handoff` and `make clock-report` wrote the
@@ -42,8 +42,9 @@ views and clock figures of both revisions from r34, which the integration
 notes give. Since then, CI also holds the placed design's scan chains (see
 the test command below). Run r35, `make signoff THREADS=8` at `8e536ed` in
 r34's build folder, found every stage's inputs unchanged and repeated the
-checks with those rules: SIGNOFF PASS on all three again, every chain rule passing on each final database, exit 0 in 46 minutes. The records are in
-`runs/r34_r35_scan_checks.rst`.
+checks with those rules: SIGNOFF PASS on all three again, every chain rule
+passing on the final databases of both revisions, exit 0 in 46 minutes. The
+records are in `runs/r34_r35_scan_checks.rst`.
 
 Stepping 1 was first built on r30's base (run r31, `make metal-layout
 metal-checks` at commit `5134137`), with the same result as in r32. Its
