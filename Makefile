@@ -74,7 +74,7 @@ spare: pdn
 	$(call stage,spare,$(BUILD)/pdn.odb flow/spare.tcl $(SETTINGS),$(OPENROAD) flow/spare.tcl)
 
 global_place: spare
-	$(call stage,global_place,$(BUILD)/spare.odb flow/global_place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_place.tcl)
+	$(call stage,global_place,$(BUILD)/spare.odb flow/global_place.tcl flow/diode_strips.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_place.tcl)
 
 stitch: global_place
 	$(call stage,stitch,$(BUILD)/global_place.odb flow/stitch.tcl $(SETTINGS),$(OPENROAD) flow/stitch.tcl)
@@ -86,17 +86,17 @@ cts: place
 	$(call stage,cts,$(BUILD)/place.odb $(BUILD)/scan_chains_stitch.tsv flow/cts.tcl $(SETTINGS) flow/clock_tree.tcl $(SDC),$(OPENROAD) flow/cts.tcl)
 
 global_route: cts
-	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_route.tcl)
+	$(call stage,global_route,$(BUILD)/cts.odb flow/global_route.tcl flow/antenna.tcl flow/diode_strips.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/global_route.tcl)
 
 detailed_route: global_route
-	$(call stage,detailed_route,$(BUILD)/global_route.odb flow/detailed_route.tcl flow/antenna.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/detailed_route.tcl)
+	$(call stage,detailed_route,$(BUILD)/global_route.odb flow/detailed_route.tcl flow/antenna.tcl flow/diode_strips.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/detailed_route.tcl)
 
 route: detailed_route
 
 # The ECO stage passes the routed design on unchanged when it has nothing to
 # repair.
 eco: route
-	$(call stage,eco,$(BUILD)/detailed_route.odb flow/eco.tcl flow/extract.tcl flow/antenna.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(BUILD)/detailed_route.odb flow/eco.tcl flow/extract.tcl flow/antenna.tcl flow/diode_strips.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/eco.tcl)
 
 # Shows that the antenna check and the ECO acceptance fail on the routed
 # design with one diode taken out.
@@ -264,7 +264,7 @@ check-chains-demo: place
 	@grep "^func: 1 open scan pins" $(LOGS)/check_constraints_open.log
 	@echo "check-chains-demo: the constraint check failed on the open scan pin, as it must"
 
-ci-flow: place report check-constraints check-floorplan check-chains-demo
+ci-flow: place report check-constraints check-floorplan check-chains-demo antenna-deck-demo
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -296,6 +296,8 @@ signoff: floorplan
 	    $(MAKE) --no-print-directory final-flow > $(LOGS)/final_flow.log 2>&1 & final_flow=$$!; \
 	fi; \
 	$(MAKE) --no-print-directory flow || status=1; \
+	echo "antenna-deck: running beside the checks, log $(LOGS)/antenna_deck.log"; \
+	$(MAKE) --no-print-directory antenna-deck > $(LOGS)/antenna_deck.log 2>&1 & deck=$$!; \
 	$(MAKE) --no-print-directory stage-record || status=1; \
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory acceptance-demo || status=1; \
@@ -307,6 +309,8 @@ signoff: floorplan
 	    $(MAKE) --no-print-directory metal-signoff BASE_BUILD=$(BUILD) > $(LOGS)/metal_signoff.log 2>&1 & metal=$$!; \
 	fi; \
 	signoff run signoff/mlseg.toml -j $(THREADS) --out $(SIGNOFF_BUILD) || status=1; \
+	if wait $$deck; then tail -1 $(LOGS)/antenna_deck.log; \
+	else echo "antenna-deck: failed"; tail -30 $(LOGS)/antenna_deck.log; status=1; fi; \
 	if [ -n "$$final_flow" ]; then \
 	    if wait $$final_flow; then echo "final-flow: done"; \
 	    else echo "final-flow: failed"; tail -30 $(LOGS)/final_flow.log; status=1; fi; \
@@ -413,6 +417,63 @@ layout-checks: $(BUILD)/final.gds $(BUILD)/final.def
 	$(KLAYOUT) -b -r scripts/check_keepout.py -rd gds=$(BUILD)/final.gds
 	python3 scripts/check_route_layers.py $(BUILD)/final.def
 	CHECK_DB=$(BUILD)/final.odb CHECK_FINAL_SHARE=$(FINAL_SHARE) $(OPENROAD) scripts/check_floorplan.tcl | sed -n '/^Check /,$$p'
+
+# --------------------------------------------------------------------------
+# Strict antenna deck
+# --------------------------------------------------------------------------
+
+# The kit's antenna deck counts a gate as protected wherever any diffusion is
+# on its net, even one that only a higher metal joins, and sign-off's antenna
+# check sees a macro only through its LEF. A run-time copy of the deck counts
+# each layer's ratio only while no diode or driver is joined at or below that
+# layer, and every marker fails. The copy is checked for each of its edits,
+# since a deck that the edits miss would pass those nets again.
+ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS     ?= $(BUILD)/final.gds
+ANTENNA_OUT     ?= $(BUILD)/antenna
+ANTENNA_TOP     ?= mlseg
+ANTENNA_THREADS ?= 2
+
+.PHONY: antenna-deck antenna-deck-demo
+
+antenna-deck: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	    $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_OUT)/strict.drc
+	@[ $$(grep -c "has_diode', 0)" $(ANTENNA_OUT)/strict.drc) -eq 1 ] && \
+	 [ $$(grep -c '{ "d" => diode, var =>' $(ANTENNA_OUT)/strict.drc) -eq 1 ] && \
+	 [ $$(grep -c 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_OUT)/strict.drc) -eq 1 ] && \
+	 [ $$(grep -c "^ *script_dir = '$(ANTENNA_DECKS)'" $(ANTENNA_OUT)/strict.drc) -eq 1 ] || \
+	    { echo "antenna-deck: the kit's deck no longer takes the edits"; exit 1; }
+	rm -f $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/markers.txt
+	$(KLAYOUT) -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	    -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    -rd log=$(abspath $(ANTENNA_OUT))/deck.log \
+	    > $(ANTENNA_OUT)/klayout.log 2>&1 || { tail -20 $(ANTENNA_OUT)/klayout.log; exit 1; }
+	python3 scripts/antenna_markers.py $(ANTENNA_OUT)/antenna.lyrdb | tee $(ANTENNA_OUT)/markers.txt
+
+# Shows the deck failing on a bare plate and on a plate whose diode is
+# joined only above it, and passing one whose diode is joined below it.
+ANTENNA_DEMO := $(BUILD)/demo_antenna
+
+antenna-deck-demo:
+	@mkdir -p $(ANTENNA_DEMO)
+	$(KLAYOUT) -b -r flow/antenna_demo.py -rd out=$(ANTENNA_DEMO) \
+	    -rd cells=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+	@for case in bare:fail low:pass high:fail; do \
+	    name=$${case%:*}; expected=$${case#*:}; \
+	    if $(MAKE) --no-print-directory antenna-deck ANTENNA_GDS=$(ANTENNA_DEMO)/$$name.gds \
+	        ANTENNA_OUT=$(ANTENNA_DEMO)/$$name ANTENNA_THREADS=1 > $(ANTENNA_DEMO)/$$name.log 2>&1; \
+	    then result=pass; else result=fail; fi; \
+	    tail -1 $(ANTENNA_DEMO)/$$name/markers.txt 2>/dev/null; \
+	    grep -q "^Antenna markers:" $(ANTENNA_DEMO)/$$name/markers.txt 2>/dev/null || \
+	        { echo "antenna-deck-demo: $$name did not run"; tail -5 $(ANTENNA_DEMO)/$$name.log; exit 1; }; \
+	    echo "antenna-deck-demo: $$name $$result, expected $$expected"; \
+	    [ $$result = $$expected ] || exit 1; \
+	done
+	@echo "antenna-deck-demo: the deck failed both unprotected plates and passed the protected one"
 
 # --------------------------------------------------------------------------
 # Hand-off views

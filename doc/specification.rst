@@ -860,6 +860,38 @@ cell whose output is crossed that way. ``make spare-report``
 gives, from a database, the groups and cells by kind and area and the
 distance from every standard cell and register to the nearest full group.
 
+11.7 Antenna diodes at the macros
+---------------------------------
+
+The SRAM abstracts understate the metal on their pins. Inside the macro an
+input already carries up to 41% of the kit's antenna ratio of 200, and the
+router's antenna check sees only the LEF's figures, so a net can pass that
+check and still break the rule in the GDS. The kit's rule counts a diode or a
+driver only from the metal layer at which it is joined to the gate. Every
+macro input, and every gate that a macro output drives, therefore has an
+``sg13g2_antennanp`` diode of its own within 10 um of its pin, which the
+router joins on the lowest metals. Pins of one net within 10 um of each
+other share a diode.
+
+The diodes go in at global routing, after timing repair, because repair
+would otherwise buffer the tie nets that they take past the fanout limit of
+8. By then the rows beside the macro pins are full of hold cells and read
+registers, so a strip beside each pin edge is kept free from global
+placement on: nine sites (4.32 um) beside a turned line buffer, whose rows
+meet its pin edge end on, and the nearest whole row beside a table or
+statistics macro. Each strip spans the edge's pins and 5 um beyond, less the
+spare cells that it meets, and holds about 40,000 um2 in all. The ECO stage
+gives a pin that repair has parted from its diode a diode again, moving an
+idle macro diode within reach where there is one. A diode farther than 10 um
+from its pin after legalization stops the stage.
+
+``make antenna-deck`` checks the final GDS with a run-time copy of the kit's
+antenna deck in which a diode or driver protects a gate only on the layers at
+and above the one that joins it, and fails on every marker.
+``make antenna-deck-demo`` shows the copy failing an inverter input with a
+300 x 2 um Metal2 plate, with no diode and with a diode joined only through
+Metal3, and passing it with a diode joined through Via1.
+
 12 Stepping 1 of revision 1
 ===========================
 

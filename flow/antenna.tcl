@@ -2,6 +2,8 @@
 # antenna.tcl : antenna repair rounds shared by routing and ECO
 # ==========================================================================
 
+source flow/diode_strips.tcl
+
 # Violating nets and their violating gate pins, from the checker's report
 proc antenna_violators {report} {
     check_antennas -report_file $report
@@ -155,4 +157,176 @@ proc require_no_antennas {report} {
         error "antenna violations remain on [dict size $violators] net(s): [join [lrange [dict keys $violators] 0 9] { }]"
     }
     puts "Antenna check: no violation"
+}
+
+# Macro diodes
+# check_antennas sees an SRAM only through its LEF, and the GDS holds more
+# metal on its inputs than the LEF states (up to 41% of the limit on its
+# own). A route that reaches a macro pin or a gate that a macro drives
+# through a higher metal then charges that piece with no diffusion joined
+# below it, which the kit's rules count and the router's check does not.
+# Every macro input and every gate that a macro drives therefore gets a
+# diode of its own beside it, which the router joins on the lowest metals.
+# A pin whose net already has a diode within diode_reach keeps that one, so
+# the stage that repairs a routed design can call this again after its
+# edits, and a macro diode that no pin needs any more is moved to a pin
+# that lost its own.
+set diode_reach 20.0
+set diode_limit 40.0
+
+# The reach allows for the halo of 5 um round each macro, since the nearest
+# whole row beside a table or statistics macro lies up to 12.5 um from its
+# pin edge, and for a diode that its neighbours push along that row. A
+# diode for a gate in the densest channels finds its nearest free site up
+# to 30 um off, so the stage stops only on a diode beyond diode_limit,
+# which the router could no longer join by a short branch of its own.
+
+proc macro_diode_sites {} {
+    set block [ord::get_db_block]
+    set sites {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                lappend sites [list $iterm $inst]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {![$load isInputSignal] || [$master isBlock]} continue
+                    if {[string match sg13g2_antenna* [$master getName]]} continue
+                    lappend sites [list $load ""]
+                }
+            }
+        }
+    }
+    return $sites
+}
+
+proc diode_beside {net x y reach} {
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [pin_centre $iterm] dx dy
+        if {hypot($dx - $x, $dy - $y) <= $reach} { return 1 }
+    }
+    return 0
+}
+
+# Macro diodes that serve no site within reach on their own net
+proc idle_macro_diodes {sites reach} {
+    set block [ord::get_db_block]
+    set needed {}
+    foreach site $sites {
+        lassign $site iterm
+        lassign [pin_centre $iterm] x y
+        dict lappend needed [[$iterm getNet] getName] [list $x $y]
+    }
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![string match macro_diode_* [$inst getName]]} continue
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
+        lassign [pin_centre $pin] x y
+        set serves 0
+        if {$net ne "NULL" && [dict exists $needed [$net getName]]} {
+            foreach point [dict get $needed [$net getName]] {
+                lassign $point px py
+                if {hypot($px - $x, $py - $y) <= $reach} { set serves 1; break }
+            }
+        }
+        if {!$serves} { lappend idle [list $inst $x $y] }
+    }
+    return $idle
+}
+
+# A diode for a macro pin starts just outside the macro edge that holds the
+# pin, and one for a gate on the gate's pin. Every other cell must already
+# be legal, so that detailed_placement then moves only the diodes, each to
+# the nearest free site.
+proc insert_macro_diodes {} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $::diode_master]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set reach  [expr {$::diode_reach * $dbu}]
+    set index 0
+    while {[$block findInst macro_diode_$index] ne "NULL"} { incr index }
+    set sites [macro_diode_sites]
+    set idle  [idle_macro_diodes $sites $reach]
+    set added {}
+    set moved 0
+    foreach site $sites {
+        lassign $site iterm macro
+        set net [$iterm getNet]
+        lassign [pin_centre $iterm] x y
+        if {[diode_beside $net $x $y $reach]} continue
+
+        # An idle diode within reach joins this net where it stands.
+        set nearest -1
+        set best ""
+        for {set i 0} {$i < [llength $idle]} {incr i} {
+            lassign [lindex $idle $i] diode dx dy
+            set distance [expr {hypot($dx - $x, $dy - $y)}]
+            if {$distance <= $reach && ($best eq "" || $distance < $best)} {
+                set nearest $i
+                set best $distance
+            }
+        }
+        if {$nearest >= 0} {
+            set diode [lindex $idle $nearest 0]
+            set idle [lreplace $idle $nearest $nearest]
+            [$diode findITerm A] disconnect
+            [$diode findITerm A] connect $net
+            incr moved
+            continue
+        }
+
+        if {$macro ne ""} {
+            set box [$macro getBBox]
+            switch [pin_edge $macro $iterm] {
+                xmin { set left [expr {[$box xMin] - $width}]; set bottom [expr {$y - $height / 2}] }
+                xmax { set left [$box xMax];                   set bottom [expr {$y - $height / 2}] }
+                ymin { set left [expr {$x - $width / 2}];      set bottom [expr {[$box yMin] - $height}] }
+                ymax { set left [expr {$x - $width / 2}];      set bottom [$box yMax] }
+            }
+        } else {
+            set left   [expr {$x - $width / 2}]
+            set bottom [expr {$y - $height / 2}]
+        }
+        set diode [odb::dbInst_create $block $master macro_diode_$index]
+        incr index
+        [$diode findITerm A] connect $net
+        $diode setLocation $left $bottom
+        $diode setPlacementStatus PLACED
+        lappend added [list $diode $iterm]
+    }
+    global_connect
+    puts "Macro diodes: [llength $sites] sites, [llength $added] diodes added, $moved moved to another net"
+    return $added
+}
+
+# After legalization each new diode must still lie within diode_limit of
+# its pin, or the router may join it above the layer that it protects.
+proc check_macro_diodes {added} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set distances {}
+    foreach entry $added {
+        lassign $entry diode iterm
+        lassign [pin_centre $iterm] x y
+        lassign [pin_centre [$diode findITerm A]] dx dy
+        lappend distances [list [expr {hypot($dx - $x, $dy - $y) / $dbu}] $diode $iterm]
+    }
+    set distances [lsort -real -decreasing -index 0 $distances]
+    set far [lmap entry $distances { expr {[lindex $entry 0] > $::diode_reach ? $entry : [continue]} }]
+    set lost [lmap entry $far { expr {[lindex $entry 0] > $::diode_limit ? $entry : [continue]} }]
+    puts [format "Macro diodes placed: %d, farthest %.1f um from its pin, %d beyond %.0f um, %d beyond %.0f um" \
+        [llength $added] [expr {[llength $distances] ? [lindex $distances 0 0] : 0.0}] \
+        [llength $far] $::diode_reach [llength $lost] $::diode_limit]
+    foreach entry [lrange $far 0 19] {
+        lassign $entry distance diode iterm
+        puts [format "  %-20s %6.1f um from %s" [$diode getName] $distance [$iterm getName]]
+    }
+    if {[llength $lost]} { error "[llength $lost] macro diodes lie more than $::diode_limit um from their pins" }
 }

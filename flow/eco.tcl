@@ -428,9 +428,13 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbo
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 
 # Placement and routing
+# A cell that repair put in front of a macro pin takes the pin away from
+# its diode, so each such pin gets a diode again.
+set macro_diodes [insert_macro_diodes]
 release_resized $before
 detailed_placement
 check_placement -verbose
+check_macro_diodes $macro_diodes
 release_nets $held
 set changed [route_changes $before]
 
@@ -470,10 +474,12 @@ for {set round 1} {$round <= $rounds && $changed} {incr round} {
         pad_hold_endpoints $short $before
     }
 
+    set macro_diodes [insert_macro_diodes]
     if {[dict size [changed_cells $before]]} {
         release_resized $before
         detailed_placement
         check_placement -verbose
+        check_macro_diodes $macro_diodes
     }
     set changed [route_changes $before]
 }

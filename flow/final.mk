@@ -236,6 +236,8 @@ FINAL_SIGNOFF_BUILD := build/signoff/mlseg_final
 final-signoff: final-flow
 	@$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) final
 	@status=0; \
+	echo "final antenna-deck: running beside the checks, log $(FINAL_BUILD)/logs/antenna_deck.log"; \
+	$(FINAL_RUN) antenna-deck > $(FINAL_BUILD)/logs/antenna_deck.log 2>&1 & deck=$$!; \
 	$(FINAL_MAKE) stage-record || status=1; \
 	$(FINAL_MAKE) spare-report || status=1; \
 	$(FINAL_RUN) acceptance-demo || status=1; \
@@ -246,6 +248,8 @@ final-signoff: final-flow
 	$(MAKE) --no-print-directory final-scan-sim || status=1; \
 	$(MAKE) --no-print-directory final-xcheck || status=1; \
 	signoff run $(FINAL_CONFIG) -j $(THREADS) --out $(FINAL_SIGNOFF_BUILD) || status=1; \
+	if wait $$deck; then tail -1 $(FINAL_BUILD)/logs/antenna_deck.log; \
+	else echo "final antenna-deck: failed"; tail -30 $(FINAL_BUILD)/logs/antenna_deck.log; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "final-signoff: at least one part failed"; fi; \
 	exit $$status
 

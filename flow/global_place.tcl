@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/settings.tcl
+source flow/diode_strips.tcl
 read_stage spare
 read_constraints
 
@@ -107,6 +108,14 @@ set guide [odb::dbBlockage_create $block {*}$guide_box]
 $guide setMaxDensity $guide_density
 puts [format "Density guide over stage 2: %.1f %.1f %.1f %.1f um at %d%%" \
     {*}[lmap value $guide_box { expr {$value / double($dbu)} }] $guide_density]
+
+# --------------------------------------------------------------------------
+# Diode strips
+# --------------------------------------------------------------------------
+
+# Kept free beside every macro pin edge until the route stage places the
+# macro diodes there (flow/diode_strips.tcl, flow/antenna.tcl).
+create_diode_strips
 
 # --------------------------------------------------------------------------
 # Global placement

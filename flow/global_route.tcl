@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/settings.tcl
+source flow/antenna.tcl
 read_stage cts
 set ::clock_tree_built 1
 read_constraints
@@ -158,7 +159,15 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
 # slew limit of those pins is tight (r05), so slew and load are repaired
 # once more behind them.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+
+# Macro diodes go in after repair, which would otherwise buffer the tie
+# nets that they take over the fanout limit of 8, and take the strips that
+# placement has kept free for them.
 detailed_placement
+remove_diode_strips
+set macro_diodes [insert_macro_diodes]
+detailed_placement
+check_macro_diodes $macro_diodes
 file delete -force $report_dir/congestion_repair.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
 lassign [overflow_outside_columns $report_dir/congestion_repair.rpt] column_markers other_markers other_tracks

@@ -109,13 +109,13 @@ metal-stage-edit:
 	    METAL_BASE=$(BASE_BUILD)/final.odb $(METAL_GROUPS) $(OPENROAD) flow/metal_eco.tcl)
 
 metal-stage-route: metal-stage-edit
-	$(call stage,metal_route,$(BUILD)/metal_edit.odb flow/metal_route.tcl flow/antenna.tcl $(SETTINGS),\
+	$(call stage,metal_route,$(BUILD)/metal_edit.odb flow/metal_route.tcl flow/antenna.tcl flow/diode_strips.tcl $(SETTINGS),\
 	    $(OPENROAD) flow/metal_route.tcl)
 
 # The final stage takes the routed nets' wires into the edited database, so
 # that every other net keeps revision 1's wire exactly.
 metal-stage-final: metal-stage-route
-	$(call stage,final,$(BUILD)/metal_route.odb flow/metal_final.tcl flow/antenna.tcl $(SETTINGS),$(OPENROAD) flow/metal_final.tcl)
+	$(call stage,final,$(BUILD)/metal_route.odb flow/metal_final.tcl flow/antenna.tcl flow/diode_strips.tcl $(SETTINGS),$(OPENROAD) flow/metal_final.tcl)
 
 # --------------------------------------------------------------------------
 # Checks of the stepping
@@ -138,6 +138,9 @@ metal-signoff: metal-flow
 
 metal-checks:
 	@status=0; \
+	echo "metal antenna-deck: running beside the checks, log $(METAL_BUILD)/logs/antenna_deck.log"; \
+	mkdir -p $(METAL_BUILD)/logs; \
+	$(METAL_MAKE) antenna-deck > $(METAL_BUILD)/logs/antenna_deck.log 2>&1 & deck=$$!; \
 	$(METAL_MAKE) layout-checks || status=1; \
 	$(MAKE) --no-print-directory metal-mask-diff || status=1; \
 	$(MAKE) --no-print-directory metal-scan-sim || status=1; \
@@ -147,5 +150,7 @@ metal-checks:
 	    $(METAL_SIGNOFF_BUILD)/report.json) && changed=$$(grep -c . $(METAL_BUILD)/metal_nets.txt) && \
 	    echo "metal-signoff: sign-off counts $$rerouted nets rerouted, the change $$changed" && \
 	    [ "$$rerouted" -eq "$$changed" ] || { echo "metal-signoff: nets rerouted beyond the change"; status=1; }; \
+	if wait $$deck; then tail -1 $(METAL_BUILD)/logs/antenna_deck.log; \
+	else echo "metal antenna-deck: failed"; tail -30 $(METAL_BUILD)/logs/antenna_deck.log; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "metal-signoff: at least one part failed"; fi; \
 	exit $$status
