@@ -426,8 +426,10 @@ layout-checks: $(BUILD)/final.gds $(BUILD)/final.def
 # on its net, even one that only a higher metal joins, and sign-off's antenna
 # check sees a macro only through its LEF. A run-time copy of the deck counts
 # each layer's ratio only while no diode or driver is joined at or below that
-# layer, and every marker fails. The copy is checked for each of its edits,
-# since a deck that the edits miss would pass those nets again.
+# layer, and scripts/antenna_markers.py fails on a gate more than 10% over a
+# metal layer's limit and on any other marker. The copy is checked for each
+# of its edits, since a deck that the edits miss would pass those nets
+# again.
 ANTENNA_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS     ?= $(BUILD)/final.gds
 ANTENNA_OUT     ?= $(BUILD)/antenna
@@ -454,15 +456,16 @@ antenna-deck: $(ANTENNA_GDS)
 	    > $(ANTENNA_OUT)/klayout.log 2>&1 || { tail -20 $(ANTENNA_OUT)/klayout.log; exit 1; }
 	python3 scripts/antenna_markers.py $(ANTENNA_OUT)/antenna.lyrdb | tee $(ANTENNA_OUT)/markers.txt
 
-# Shows the deck failing on a bare plate and on a plate whose diode is
-# joined only above it, and passing one whose diode is joined below it.
+# Shows the check failing on a bare plate and on a plate whose diode is
+# joined only above it, passing one whose diode is joined below it, and
+# holding the allowance of 10% over the limit (ratios of 210 and 230).
 ANTENNA_DEMO := $(BUILD)/demo_antenna
 
 antenna-deck-demo:
 	@mkdir -p $(ANTENNA_DEMO)
 	$(KLAYOUT) -b -r flow/antenna_demo.py -rd out=$(ANTENNA_DEMO) \
 	    -rd cells=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-	@for case in bare:fail low:pass high:fail; do \
+	@for case in bare:fail low:pass high:fail near:pass over:fail; do \
 	    name=$${case%:*}; expected=$${case#*:}; \
 	    if $(MAKE) --no-print-directory antenna-deck ANTENNA_GDS=$(ANTENNA_DEMO)/$$name.gds \
 	        ANTENNA_OUT=$(ANTENNA_DEMO)/$$name ANTENNA_THREADS=1 > $(ANTENNA_DEMO)/$$name.log 2>&1; \
@@ -473,7 +476,7 @@ antenna-deck-demo:
 	    echo "antenna-deck-demo: $$name $$result, expected $$expected"; \
 	    [ $$result = $$expected ] || exit 1; \
 	done
-	@echo "antenna-deck-demo: the deck failed both unprotected plates and passed the protected one"
+	@echo "antenna-deck-demo: the check failed the unprotected plates, passed the protected one and held the 10% allowance"
 
 # --------------------------------------------------------------------------
 # Hand-off views

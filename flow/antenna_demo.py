@@ -10,6 +10,11 @@
 #   low   a diode joined to the plate through Via1, which protects it
 #   high  a diode joined only through Metal3, which the kit's deck counts
 #         but the strict copy does not
+# and two shorter plates without a diode, which put the ratio just inside
+# and just beyond the 10% that the check allows over the limit of 200:
+#   near  23.64 um long, ratio 210
+#   over  26.05 um long, ratio 230
+PLATES = {"bare": 300.0, "low": 300.0, "high": 300.0, "near": 23.64, "over": 26.05}
 
 import os
 import pya
@@ -43,10 +48,10 @@ def build(case):
     # 1.52..1.85) by a Metal2 stub
     box(top, layout, VIA1, 0.37, 1.59, 0.56, 1.78)
     box(top, layout, METAL2, 0.3, 1.5, 0.7, 12.0)
-    box(top, layout, METAL2, 0.3, 10.0, 300.3, 12.0)
+    box(top, layout, METAL2, 0.3, 10.0, 0.3 + PLATES[case], 12.0)
 
     # Diode pin A: Metal1 at 0.38..0.63, 1.13..2.68 in the cell
-    if case != "bare":
+    if case in ("low", "high"):
         top.insert(pya.DCellInstArray(diode.cell_index(), pya.DTrans(pya.DVector(40.0, 0))))
         box(top, layout, VIA1, 40.41, 1.8, 40.6, 1.99)
         if case == "low":
@@ -65,5 +70,5 @@ def build(case):
 
 
 os.makedirs(folder, exist_ok=True)
-for case in ("bare", "low", "high"):
+for case in PLATES:
     build(case)
