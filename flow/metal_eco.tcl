@@ -381,8 +381,30 @@ hook $rdata3_flop D $rdata3_new
 # --------------------------------------------------------------------------
 
 # A net that only gains pins keeps its wire, and metal_taps.txt lists its
-# new pins for the route. Every other changed net loses its wire and is
-# routed again in full.
+# new pins for the route, where that wire reaches Metal3, since the branch
+# joins it there (flow/metal_route.tcl). Every other changed net loses its
+# wire and is routed again in full.
+proc reaches_metal3 {wire} {
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    while {[$paths getNextPath $path]} {
+        set item [odb::dbWirePathShape]
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 3} { return 1 }
+        }
+    }
+    return 0
+}
+
 set changed {}
 set taps {}
 foreach net $touched {
@@ -391,7 +413,8 @@ foreach net $touched {
     }
     lappend changed [$net getName]
     if {[$net getWire] eq "NULL"} continue
-    if {[lsearch -exact $lost $net] < 0 && [dict exists $added [$net getName]]} {
+    if {[lsearch -exact $lost $net] < 0 && [dict exists $added [$net getName]] &&
+        [reaches_metal3 [$net getWire]]} {
         lappend taps [concat [list [$net getName]] [join [dict get $added [$net getName]]]]
         continue
     }
