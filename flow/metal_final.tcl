@@ -118,6 +118,7 @@ foreach name $changed {
     } elseif {[$net getWire] ne "NULL"} {
         error "changed net $name already has a wire"
     }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     encode_wire $net $entry
 }
 puts "Wires taken from the route: [llength $changed] nets, [llength $tapped] of them branches onto kept wires"

@@ -209,8 +209,12 @@ if {$drc_count} {
     error "$drc_count routing violations remain, see $report_dir/metal_drc.rpt and $build_dir/metal_failed.def"
 }
 
+# A net left with one pin, such as a spare group's tie net whose loads the
+# change takes, needs no wire.
 foreach name $changed {
-    if {[[$block findNet $name] getWire] eq "NULL"} { error "routed net $name has no wire" }
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { error "routed net $name has no wire" }
 }
 
 write_def $build_dir/metal_routed.def
