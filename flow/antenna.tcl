@@ -204,16 +204,21 @@ proc macro_diode_sites {} {
     return $sites
 }
 
-proc diode_beside {net x y reach} {
+# A diode that an earlier call placed serves every pin of its net within
+# diode_limit, where legalization may have put it. One placed in this call
+# still stands on its pin, and serves the net's pins within diode_reach.
+proc diode_beside {net x y reach created placed} {
     foreach iterm [$net getITerms] {
-        if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        if {[dict exists $created [$inst getName]] == $placed} continue
         lassign [pin_centre $iterm] dx dy
         if {hypot($dx - $x, $dy - $y) <= $reach} { return 1 }
     }
     return 0
 }
 
-# Macro diodes that serve no site within reach on their own net
+# Macro diodes that serve no site within diode_limit on their own net
 proc idle_macro_diodes {sites reach} {
     set block [ord::get_db_block]
     set needed {}
@@ -251,19 +256,22 @@ proc insert_macro_diodes {} {
     set width  [$master getWidth]
     set height [$master getHeight]
     set reach  [expr {$::diode_reach * $dbu}]
+    set limit  [expr {$::diode_limit * $dbu}]
     set index 0
     while {[$block findInst macro_diode_$index] ne "NULL"} { incr index }
     set sites [macro_diode_sites]
-    set idle  [idle_macro_diodes $sites $reach]
+    set idle  [idle_macro_diodes $sites $limit]
+    set created {}
     set added {}
     set moved 0
     foreach site $sites {
         lassign $site iterm macro
         set net [$iterm getNet]
         lassign [pin_centre $iterm] x y
-        if {[diode_beside $net $x $y $reach]} continue
+        if {[diode_beside $net $x $y $limit $created 1]} continue
+        if {[diode_beside $net $x $y $reach $created 0]} continue
 
-        # An idle diode within reach joins this net where it stands.
+        # An idle diode within diode_reach joins this net where it stands.
         set nearest -1
         set best ""
         for {set i 0} {$i < [llength $idle]} {incr i} {
@@ -296,6 +304,7 @@ proc insert_macro_diodes {} {
             set bottom [expr {$y - $height / 2}]
         }
         set diode [odb::dbInst_create $block $master macro_diode_$index]
+        dict set created macro_diode_$index 1
         incr index
         [$diode findITerm A] connect $net
         $diode setLocation $left $bottom

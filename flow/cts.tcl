@@ -416,6 +416,27 @@ proc scan_successor {net} {
     return ""
 }
 
+# Whether a clock gate drives a flip-flop's clock, through the tree's
+# buffers and delay cells
+proc behind_clock_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} { return 1 }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        if {$input eq "" || $input eq "NULL"} { error "clock path of [$flop getName] stops at [$driver getName]" }
+        set net $input
+    }
+}
+
 proc location {inst} {
     lassign [$inst getLocation] x y
     return [list $x $y]
@@ -499,6 +520,42 @@ for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chai
         }
         set arrival [dict get $arrivals $leaf]
     }
+    # Chain ends
+    # The order runs towards later leaves, so a chain would end on the
+    # latest one, and its last flip-flop drives scan_out. The statistics
+    # tree's leaves came 0.53 ns after the mean of the port registers on
+    # the routed final revision (run r36), against a window of 0.5 ns,
+    # though the tree's estimate here put them near the others. The first
+    # and the last place therefore go to single flip-flops of the free
+    # tree, which holds the other port registers, whose leaves lie near the
+    # chain's median arrival, each near its own port, with the same penalty
+    # per ns as above. The chain with the lockup latch ends on its axi_clk
+    # part and keeps its last place.
+    set singles {}
+    foreach unit $units {
+        if {[llength $unit] == 1 && ![behind_clock_gate [lindex $unit 0]]} { lappend singles [lindex $unit 0] }
+    }
+    if {![llength $singles]} { error "scan chain $chain has no flip-flop of the free tree for its ends" }
+    set times [lsort -real [lmap unit $units { dict get $arrivals [[[lindex $unit 0] findITerm CLK] getNet] }]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    set ends {}
+    if {$tail eq ""} { lappend ends end [location [$block findInst scan_out_buffer_$chain]] }
+    lappend ends start [location $head]
+    set scan_ends {}
+    foreach {place port} $ends {
+        set best ""
+        foreach flop $singles {
+            if {$flop in [dict values $scan_ends]} continue
+            set late [expr {abs([dict get $arrivals [[$flop findITerm CLK] getNet]] - $median)}]
+            set cost [expr {[gap $port [location $flop]] + $late * $scan_skew_penalty * $dbu}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $flop] }
+        }
+        set flop [lindex $best 1]
+        dict set scan_ends $place $flop
+        set index [lsearch -exact $order $flop]
+        set order [lreplace $order $index $index]
+        if {$place eq "end"} { lappend order $flop } else { set order [linsert $order 0 $flop] }
+    }
     if {$fixed_last ne ""} { lappend order $fixed_last }
 
     # Stitch again
@@ -521,7 +578,11 @@ for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chai
     }
     dict set scan_order $chain $order
     dict set scan_fixed $chain $fixed_last
-    puts [format "Chain %d: %4d flip-flops in %3d leaf groups" $chain [llength $order] [llength [dict keys $arrivals]]]
+    puts [format "Chain %d: %4d flip-flops in %3d leaf groups, median leaf %.3f ns" $chain [llength $order] \
+        [llength [dict keys $arrivals]] $median]
+    dict for {place flop} $scan_ends {
+        puts [format "  %-5s %-50s leaf %.3f ns" $place [$flop getName] [dict get $arrivals [[$flop findITerm CLK] getNet]]]
+    }
 }
 puts "Scan links moved: $moved_links"
 
