@@ -86,7 +86,7 @@ while {[gets $file line] >= 0} {
     if {[regexp {NEW (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer_name x y dx0 dy0 dx1 dy1]} {
         set layer [$tech findLayer $layer_name]
         if {$layer eq "NULL"} { error "$name: no layer $layer_name in a patch" }
-        dict lappend patches $name [list box $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        dict lappend patches $name [list patch $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
     } elseif {[string match "*RECT*" $line]} {
         error "$name: a patch that is not read: $line"
     }
@@ -149,7 +149,8 @@ foreach line $taps {
     set bpin [odb::dbBPin_create $bterm]
     set tap_boxes 0
     foreach shape [wire_shapes [$net getWire]] {
-        if {[lindex $shape 0] eq "box"} {
+        set kind [lindex $shape 0]
+        if {$kind in {box patch}} {
             lassign $shape - layer x0 y0 x1 y1
             set boxes [list [list $layer $x0 $y0 $x1 $y1]]
         } else {
@@ -160,9 +161,12 @@ foreach line $taps {
                                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
             }
         }
+        # A branch that ended on a patch joined no segment of the wire, and
+        # extraction left it apart (lbl_ready on run r36's base), so
+        # patches stay out of the tap.
         foreach box $boxes {
             set layer [lindex $box 0]
-            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 3} {
+            if {$kind ne "patch" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 3} {
                 odb::dbBox_create $bpin {*}$box
                 incr tap_boxes
             } else {
