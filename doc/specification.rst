@@ -615,6 +615,10 @@ not a sign-off mode. Scan runs in eight chains from ``scan_in[7:0]`` to
 latch. Every flip-flop, spare flip-flops included, is on exactly one chain,
 and the chain lengths differ by one flip-flop at most. The ``axi_clk``
 flip-flops end one chain, behind its lockup latch, which is the only one.
+Each chain begins on a flip-flop of the free ``clk`` tree, and every other
+chain also ends on one, because its last flip-flop drives ``scan_out`` and is
+a port register, and the routed clock reaches the statistics tree behind its
+gate last.
 
 9 Configuration
 ===============
@@ -987,9 +991,12 @@ corner's 2.51 ns limit).
 
 The nets whose pins the change touches are the only ones routed. A net that
 loses a pin, a spare tie net among them, loses its wire and is routed again
-in full. A net that only gains pins keeps its wire, and the router draws a
-branch from each new pin to that wire's Metal3 or a higher layer; a branch
-joined on Metal2 would add its Metal2 to the old gates' antenna. The route
+in full, and a net left with one pin keeps no wire. A net that only gains
+pins keeps its wire where that wire reaches Metal3, and the router draws a
+branch from each new pin to the wire's segments and vias on Metal3 or a
+higher layer; a branch joined on Metal2 would add its Metal2 to the old
+gates' antenna, and one that ended on a router patch would join no segment.
+Any other such net is routed again in full. The route
 runs in a session of its own with every other net held as fixed special
 wiring, so that no other wire moves, and its wires are then written into
 revision 1's database, each branch joined to its kept wire. Sign-off judges

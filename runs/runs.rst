@@ -364,6 +364,26 @@ stage does not give.
      - as r30
      - 0
      - 581,466
+   * - r36
+     - ``aad00bc``
+     - sign-off of both revisions with the macro diodes; base failed only its record, final revision the port-register window (0.532 ns)
+     - 2,075 x 1,445 die
+     - +0.104
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 591,819
+   * - r37
+     - ``26bc641``
+     - sign-off of both revisions and the stepping, chain ends on the free tree; every check passed but the record (renewed with ``--record``); the base's strict antenna deck failed on two gates (223.2, 225.0)
+     - 2,075 x 1,445 die
+     - +0.182
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 590,623
 
 Records:
 
@@ -383,3 +403,4 @@ Records:
 * ``r26_r30_spare_cells.rst``: spare cells, the metal-only stepping and release 1.2
 * ``r31_r32_stepping.rst``: stepping 1 on release 1.2's base and the release runs r32 and r33
 * ``r34_r35_scan_checks.rst``: release 1.2 rebuilt on a new machine, scan chains held in CI
+* ``r36_r37_macro_diodes.rst``: antenna diodes at the SRAM pins, strict antenna deck, chain ends on the free tree

@@ -2,19 +2,19 @@ name,figure,value
 mlseg,bench_cycles,178801
 mlseg,bench_field_cycles,129600
 mlseg,bench_field_period_cycles,129600
-mlseg,cell_area_um2,581466
+mlseg,cell_area_um2,590623
 mlseg,core_area_um2,2.97369e+06
 mlseg,die_area_um2,2.99839e+06
-mlseg,excepted_endpoints,2386
+mlseg,excepted_endpoints,2382
 mlseg,exceptions,5
-mlseg,hold_slack_ns,0.061448
+mlseg,hold_slack_ns,0.063673
 mlseg,max_delays_ns,48.695
 mlseg,period_ns,8.695
-mlseg,power_mw,145.133
-mlseg,setup_slack_ns,0.095731
+mlseg,power_mw,145.172
+mlseg,setup_slack_ns,0.181806
 mlseg,synth_cells,26303
-mlseg,timed_endpoints,23336
-mlseg,wire_length_um,2.18767e+06
+mlseg,timed_endpoints,23334
+mlseg,wire_length_um,2.18267e+06
 mlseg_final,bench_cycles,360699
 mlseg_final,bench_field_cycles,129600
 mlseg_final,bench_field_period_cycles,129600
@@ -37,16 +37,16 @@ mlseg_final,wire_length_um,2.2492e+06
 mlseg_metal,bench_cycles,178797
 mlseg_metal,bench_field_cycles,129600
 mlseg_metal,bench_field_period_cycles,129600
-mlseg_metal,cell_area_um2,581466
+mlseg_metal,cell_area_um2,590623
 mlseg_metal,core_area_um2,2.97369e+06
 mlseg_metal,die_area_um2,2.99839e+06
-mlseg_metal,excepted_endpoints,2386
+mlseg_metal,excepted_endpoints,2382
 mlseg_metal,exceptions,5
-mlseg_metal,hold_slack_ns,0.061395
+mlseg_metal,hold_slack_ns,0.0613
 mlseg_metal,max_delays_ns,48.695
 mlseg_metal,period_ns,8.695
-mlseg_metal,power_mw,145.076
-mlseg_metal,setup_slack_ns,0.095731
+mlseg_metal,power_mw,145.122
+mlseg_metal,setup_slack_ns,0.137927
 mlseg_metal,synth_cells,26397
-mlseg_metal,timed_endpoints,23340
-mlseg_metal,wire_length_um,2.19685e+06
+mlseg_metal,timed_endpoints,23338
+mlseg_metal,wire_length_um,2.1922e+06

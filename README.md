@@ -8,9 +8,35 @@ block's class, its region's depth bit and its region's two layer vectors to
 the interpolator. It is one flat hardened block in IHP SG13G2 at 115 MHz, with
 14 SRAM macros.
 
-![Base revision of release 1.2 (run r30): macros, stage regions and cell density](runs/layout.png)
+![Base revision (run r36): macros, stage regions and cell density](runs/layout.png)
 
 ## Status
+
+Every SRAM input and every gate that an SRAM drives now has an antenna diode
+of its own beside it (specification, section 11.7), 2,276 in each revision,
+placed into strips that global placement keeps free beside the macro pin
+edges. The SRAM abstracts understate the metal on their pins, so the
+router's antenna check passed nets that broke the kit's rule in the GDS of
+release 1.2. `make antenna-deck` now checks each revision's GDS with a copy
+of the kit's antenna deck that counts a diode or driver only from the metal
+that joins it, and fails on any gate more than 10% over the limit of 200.
+Each scan chain now also begins and ends on a flip-flop of the free clock
+tree (specification, section 8.4), after a trial run, r36, had ended a chain
+on a statistics register 0.532 ns after the port registers' mean.
+
+Run r37 (`make signoff THREADS=8` at `26bc641`, with `a384b86`, which
+changes only the stepping's route script, in the checkout before the
+stepping began) built both revisions and the stepping. Every sign-off check
+of all three passed but the record, whose figures the change moved; `signoff
+run --record` on r37's builds then gave SIGNOFF PASS on each and wrote the
+new figures to `runs/signoff.csv`. The final revision's strict antenna check
+passed (two ordinary gates at 200.4 stand). The base's, and so the
+stepping's, failed on two gates inside stage 1's line buffers at 223.2 and
+225.0, where a tie net joins several tied macro pins by Metal2 and the
+diode is joined through Metal3, so `make signoff` exited 1 and the item
+stands in `signoff/pending`. The records are in
+`runs/r36_r37_macro_diodes.rst`. The release 1.2 sections below give that
+release as it was signed off.
 
 Release 1.2 adds 46 groups of spare cells to both revisions (598 cells,
 8,680 um2), for metal-only fixes once the base layers are committed, and
@@ -83,42 +109,43 @@ judged flat.
 
 ## Targets and results
 
-The table below holds each target of the specification against run r30
-(`make signoff` from a clean clone of `7021e72`), for the base and the final
-revision, read by `signoff` unless a row names one of the project's own
-scripts. Release run r32 rebuilt both revisions' final databases byte for
-byte equal to r30's, with the same figures. Stepping 1 keeps the base's
-cells; its own figures are in the release 1.2 table below.
+The table below holds each target of the specification against run r37
+(`make signoff` at `26bc641`, the stepping at `a384b86`), for the base and
+the final revision, read by `signoff` unless a row names one of the
+project's own scripts. Rows that r37 did not measure give run r30's figure
+and say so. Stepping 1 keeps the base's cells; its own figures are in the
+release 1.2 table below.
 
-| Target | Specification | Base (r30) | Final revision (r30) | Met |
+| Target | Specification | Base (r37) | Final revision (r37) | Met |
 |---|---|---|---|---|
-| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.096 ns | +0.152 ns | yes |
-| Hold, all corners | 0 ns or better | +0.205 / +0.136 / +0.061 ns (slow, typical, fast) | +0.092 / +0.079 / +0.060 ns | yes |
+| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.182 ns | +0.118 ns | yes |
+| Hold, all corners | 0 ns or better | +0.087 / +0.082 / +0.064 ns (slow, typical, fast) | +0.138 / +0.097 / +0.060 ns | yes |
 | Uncertainty | 260 ps setup, 50 ps hold | as specified in both SDC modes | same | yes |
-| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.72 ns; 8 chains flushed | +18.58 ns; 8 chains flushed | yes |
-| Clock trees within | 200 ps of each other | 166 ps (slow) | 126 ps (slow) | yes |
-| Port registers | within 0.5 ns of the mean arrival | 0.244 ns | 0.309 ns | yes |
-| Clock slew | 150 ps at typical | 86 ps | 91 ps | yes |
+| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.70 ns; 8 chains flushed | +18.52 ns; 8 chains flushed | yes |
+| Clock trees within | 200 ps of each other | 68 ps (slow, sign-off's mean arrivals); 166 ps in r30 (`make clock-report`) | 91 ps (slow, sign-off's mean arrivals); 126 ps in r30 | yes |
+| Port registers | within 0.5 ns of the mean arrival | 0.131 ns | 0.147 ns | yes |
+| Clock slew | 150 ps at typical | 58 ps | 91 ps | yes |
 | Field accepted | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
 | Field period | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
 | Outline | about 1.4 : 1, at most 3,000,000 um2 | 2,075.04 x 1,444.98 um, 1.436 : 1, 2,998,391 um2 | same, frozen | yes |
-| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 52.8% routed (`check_floorplan.tcl`) | 54.4% | yes |
-| Stage regions | at most 65% in the final revision | 59.1 to 63.1% with the final revision's share | 55.8 to 58.0% (`make final-regions`) | yes |
+| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 53.7% routed (`check_floorplan.tcl`) | 55.8% | yes |
+| Stage regions | at most 65% in the final revision | 60.8 to 62.5% with the final revision's share | 56.6 to 58.1% (`make final-regions`) | yes |
 | Keep-out 200 x 200 um | nothing inside | no shape (`check_keepout.py`) | no shape | yes |
 | Pins | vectors west, labels east, bus, clocks and scan north | as specified (`check_floorplan.tcl`) | frozen, 0 changes | yes |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | Metal2 to Metal5; TopMetal2 empty | same | yes |
-| Antennas | none | 0 nets | 0 nets | yes |
-| Static IR drop | 3% per rail | 0.12% (block pins as feeds, estimate) | 0.13% (estimate) | yes |
+| Antennas (router's check) | none | 0 nets | 0 nets | yes |
+| Antennas (kit's deck, strict copy, `make antenna-deck`) | ratio 200, 10% may stand | 4 gates standing (200.4, 200.7), 2 failing (223.2, 225.0, tie nets of stage 1's line buffers) | 2 gates standing (200.4), none failing | base no, final yes |
+| Static IR drop | 3% per rail | 0.09% (block pins as feeds, estimate) | 0.11% (estimate) | yes |
 | DRC, LVS | clean | 0 markers; LVS matches | 0 markers; LVS matches | yes |
-| Cells | about 29,000 | 32,097 placed (598 spares), 26,303 after synthesis | 33,386 placed (598 spares), 27,578 after synthesis | near |
+| Cells | about 29,000 | 34,094 placed (598 spares, 2,633 diodes), 26,303 after synthesis | 35,715 placed (598 spares, 2,590 diodes), 27,578 after synthesis | near |
 | SRAM macros | 14 | 14 | 14 | yes |
-| Power (workload, typical) | none | 145.1 mW, 91.0 mW in macros | 146.0 mW, 91.0 mW in macros | -- |
+| Power (workload, typical) | none | 145.2 mW, 91.0 mW in macros | 146.2 mW, 91.0 mW in macros | -- |
 
 The drop's cost, from the same run: 27,578 cells after synthesis against
-26,303 (+1,275), 33,386 placed against 32,097, 598,211 um2 of standard cells
-against 581,466 (+2.9%; sign-off's drop figure against the freeze's 566,055
-um2 is 32,156 um2), 54.4% of the free area by the plan's rule, and the
-decision loop's worst slack at the slow corner 5.313 ns against 5.154 ns on
+26,303 (+1,275), 35,715 placed against 34,094, 613,340 um2 of standard cells
+against 590,623 (+3.8%; sign-off's drop figure against the freeze's 566,055
+um2 is 47,285 um2), 55.8% of the free area by the plan's rule, and the
+decision loop's worst slack at the slow corner 4.975 ns against 4.757 ns on
 the extracted final databases (`make loop-slack`).
 
 Release 1.2 set targets of its own, against release 1.1 (run r24). Hold
@@ -164,6 +191,9 @@ The items below were found by the mutant runs, a review or reasoning.
 | `LABEL_STALL` clear | the clear request is decoded from register-file flip-flops without a register and crosses to the `clk` flip-flop at the output port over about 2 mm of spare gates, two spare buffers and wire; it is timed as a synchronous path of one `clk` period (stage timing: +3.1 ns or more on the change's paths, r31) |
 | Stepping's testbench | a read of `STATUS` within two `clk` edges of a change of `LABEL_STALL` accepts either value of bit 3; the sweep of one stall edge round the clearing write checks every edge exactly |
 | Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures; r30 and r32, from commits whose flow files are equal, gave final databases of both revisions equal byte for byte; r34, on another machine, rebuilt the base byte for byte, and the final revision with other bytes from global route on but equal figures, so a rebuild is judged by its figures and checks, not by database sums |
+| Diodes at turned line buffers | a diode beside a pin on a turned line buffer is joined through Metal3, since Metal2 runs along that edge, so at Metal2 a pin carries the macro's own Metal2; where a tie net joins several tied pins by Metal2 the strict deck finds one gate over the allowance (223.2 and 225.0 in r37's base, listed in `signoff/pending`) |
+| Strict antenna allowance | the deck and the router's check measure wire area differently (199.4 against 200.1 on one net), so a gate up to 10% over the limit stands in `make antenna-deck` and is listed |
+| Diode strips | the strips take about 40,000 um2 from global placement until the diodes go in, and where a spare group stands in a strip's row the next row is kept free round it |
 | Hold repair on routed nets | repair reads a net that it has touched on estimated wires and can call an endpoint fixed without keeping a cell; the ECO stage pads such endpoints with a delay cell (one in the base in r24) |
 
 ## Layout of the repository
@@ -209,16 +239,21 @@ database the floorplan check also traces the scan chains: eight chains from
 lengths at most one apart, one lockup latch at the change of clock, every
 scan enable from `scan_en` and no open scan pin, which also fails the
 constraint check. `make check-chains-demo`, part of `make ci`, shows each of
-these rules failing on a copy of that database with one known fault. It
-passed in 12 minutes 8 seconds on commit `8e536ed`, beside a `make signoff`
-run.
+these rules failing on a copy of that database with one known fault.
+`make antenna-deck-demo`, also part of `make ci`, shows the strict antenna
+deck failing an inverter input under a bare Metal2 plate and under a plate
+whose diode is joined only through Metal3, and passing one whose diode is
+joined through Via1 (14 seconds). CI passed in 15 minutes 19 seconds on
+commit `aad00bc`, beside a `make signoff` run.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the ECO stage
 included, for the base and for the final revision, whose flow runs beside
 the base's from its floorplan at 6 threads (`FINAL=0` for the base alone),
 then runs the project's layout checks (`scripts/check_topmetal2.py`,
 `scripts/check_keepout.py`, `scripts/check_route_layers.py`,
-`scripts/check_floorplan.tcl`), the scan shift simulation (`make scan-sim`),
+`scripts/check_floorplan.tcl`), beside them the strict antenna deck on the
+GDS (`make antenna-deck`, about 20 minutes on 2 threads, also for the final
+revision and the stepping), the scan shift simulation (`make scan-sim`),
 the four-state reset check (`make xcheck`, `make final-xcheck`) and the whole
 sign-off command, and for each revision `make stage-record` (every stage's
 database sum, figures and fixed cells moved, in `reports/stages.txt`), `make
