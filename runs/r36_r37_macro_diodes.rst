@@ -168,7 +168,8 @@ Setup slack, slow            +0.182 ns           +0.118 ns           +0.138 ns
 Hold slack, fast             +0.064 ns           +0.060 ns           +0.061 ns
 Port registers               0.131 ns            0.147 ns            --
 Hold cells                   493                 802                 the base's
-Diodes (macro and repair)    2,633               2,590               the base's
+Macro diodes                 2,242               2,233               the base's
+Diodes, repair included       2,633               2,590               the base's
 Cell area                    590,623 um2         613,340 um2         the base's
 Power, typical               145.17 mW           146.16 mW           145.12 mW
 Decision loop                4.757 ns            4.975 ns            --

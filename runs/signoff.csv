@@ -18,22 +18,22 @@ mlseg,wire_length_um,2.18267e+06
 mlseg_final,bench_cycles,360699
 mlseg_final,bench_field_cycles,129600
 mlseg_final,bench_field_period_cycles,129600
-mlseg_final,cell_area_um2,598211
+mlseg_final,cell_area_um2,613340
 mlseg_final,core_area_um2,2.97369e+06
 mlseg_final,die_area_um2,2.99839e+06
-mlseg_final,drop_cell_area_um2,32156.3
+mlseg_final,drop_cell_area_um2,47284.8
 mlseg_final,drop_synth_cells,1275
-mlseg_final,excepted_endpoints,2550
+mlseg_final,excepted_endpoints,2530
 mlseg_final,exceptions,5
-mlseg_final,hold_slack_ns,0.060343
+mlseg_final,hold_slack_ns,0.059824
 mlseg_final,max_delays_ns,48.695
 mlseg_final,period_ns,8.695
-mlseg_final,plan_utilization_pct,54.4259
-mlseg_final,power_mw,145.968
-mlseg_final,setup_slack_ns,0.152104
+mlseg_final,plan_utilization_pct,55.8023
+mlseg_final,power_mw,146.158
+mlseg_final,setup_slack_ns,0.118097
 mlseg_final,synth_cells,27578
-mlseg_final,timed_endpoints,23998
-mlseg_final,wire_length_um,2.2492e+06
+mlseg_final,timed_endpoints,23988
+mlseg_final,wire_length_um,2.30263e+06
 mlseg_metal,bench_cycles,178797
 mlseg_metal,bench_field_cycles,129600
 mlseg_metal,bench_field_period_cycles,129600

@@ -13,8 +13,8 @@ the interpolator. It is one flat hardened block in IHP SG13G2 at 115 MHz, with
 ## Status
 
 Every SRAM input and every gate that an SRAM drives now has an antenna diode
-of its own beside it (specification, section 11.7), 2,276 in each revision,
-placed into strips that global placement keeps free beside the macro pin
+of its own beside it (specification, section 11.7), 2,242 in the base and
+2,233 in the final revision (run r37), placed into strips that global placement keeps free beside the macro pin
 edges. The SRAM abstracts understate the metal on their pins, so the
 router's antenna check passed nets that broke the kit's rule in the GDS of
 release 1.2. `make antenna-deck` now checks each revision's GDS with a copy
