@@ -159,7 +159,10 @@ of ``lbl_ready`` had left sign-off's extraction without parasitics on part
 of that net in a trial of the stepping on r36's base. Every sign-off check
 of the three passed but the record, whose figures the change moved.
 ``signoff run --record`` on r37's builds passed on each and wrote the new
-figures to ``runs/signoff.csv``.
+figures to ``runs/signoff.csv``, and ``signoff run`` at ``19af180``, which
+holds them, gave SIGNOFF PASS on the same builds: the base with 30 checks,
+the final revision and the stepping with 31 each. ``make signoff`` itself
+exits 1 on the base's strict antenna check (section 6).
 
 ===========================  ==================  ==================  ==================
 Figure                       Base                Final revision      Stepping
@@ -199,7 +202,8 @@ pin that the stubs join. r36's route had joined these pins otherwise.
 6 Open
 ======
 
-The base's and the stepping's two gates stand in ``signoff/pending``. A tie
+The base's and the stepping's two gates stand in ``signoff/pending``, and
+``make signoff`` exits 1 on them. A tie
 of its own for each tied macro pin, or a diode that the router joins on
 Metal2, needs a run from placement, which was not made. ``make
 clock-report`` and ``make handoff`` were not run on r37's builds. The final

@@ -29,7 +29,9 @@ changes only the stepping's route script, in the checkout before the
 stepping began) built both revisions and the stepping. Every sign-off check
 of all three passed but the record, whose figures the change moved; `signoff
 run --record` on r37's builds then gave SIGNOFF PASS on each and wrote the
-new figures to `runs/signoff.csv`. The final revision's strict antenna check
+new figures to `runs/signoff.csv`, and `signoff run` at `19af180` on the
+same builds gave SIGNOFF PASS on the base (30 checks), the final revision
+(31) and the stepping (31). The final revision's strict antenna check
 passed (two ordinary gates at 200.4 stand). The base's, and so the
 stepping's, failed on two gates inside stage 1's line buffers at 223.2 and
 225.0, where a tie net joins several tied macro pins by Metal2 and the
@@ -243,8 +245,8 @@ these rules failing on a copy of that database with one known fault.
 `make antenna-deck-demo`, also part of `make ci`, shows the strict antenna
 deck failing an inverter input under a bare Metal2 plate and under a plate
 whose diode is joined only through Metal3, and passing one whose diode is
-joined through Via1 (14 seconds). CI passed in 15 minutes 19 seconds on
-commit `aad00bc`, beside a `make signoff` run.
+joined through Via1 (14 seconds). CI passed in 11 minutes 40 seconds on
+commit `911d2a1`.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the ECO stage
 included, for the base and for the final revision, whose flow runs beside
