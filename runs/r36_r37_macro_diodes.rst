@@ -33,8 +33,8 @@ Base and stepping       ``g_stage[2].u_stage.u_lb2.u_macro/B_BIST_ADDR[2]``   22
                         (``tie_split_net_718``)
 ======================  ====================================================  =================
 
-These figures were taken on that commit's GDS outside this project; the
-deck was not run on it here, since its builds are no longer on the build
+These are the figures reported for that commit's GDS. The project's runs
+did not repeat the deck on it, since its builds are no longer on the build
 machine. The router's check sees an SRAM only through its LEF, whose partial
 metal areas understate the metal inside the macro, and it counts a driver as
 protection wherever it is on the net. Every gate in the table lies inside an
