@@ -79,8 +79,8 @@ global_place: spare
 stitch: global_place
 	$(call stage,stitch,$(BUILD)/global_place.odb flow/stitch.tcl $(SETTINGS),$(OPENROAD) flow/stitch.tcl)
 
-place: stitch
-	$(call stage,place,$(BUILD)/stitch.odb flow/place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/place.tcl)
+place: stitch $(BUILD)/macro_pins.tsv
+	$(call stage,place,$(BUILD)/stitch.odb $(BUILD)/macro_pins.tsv flow/place.tcl $(SETTINGS) $(SDC),$(OPENROAD) flow/place.tcl)
 
 cts: place
 	$(call stage,cts,$(BUILD)/place.odb $(BUILD)/scan_chains_stitch.tsv flow/cts.tcl $(SETTINGS) flow/clock_tree.tcl $(SDC),$(OPENROAD) flow/cts.tcl)
@@ -124,6 +124,15 @@ LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
              $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+# Each SRAM input's own Metal2 and the gate area that it reaches, read from
+# the macros' layouts for the tie cells' grouping
+$(BUILD)/macro_pins.tsv: flow/macro_pins.py $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds $(SRAM_DIR)/lef/$(m).lef)
+	@mkdir -p $(BUILD)
+	$(KLAYOUT) -b -r flow/macro_pins.py -rd out=$@.tmp \
+	    -rd gds="$(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
+	    -rd lef="$(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)"
+	mv $@.tmp $@
 
 # The SRAM libraries hold empty placeholder cells that no layout uses.
 export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -22,6 +22,20 @@ set tie_band   [expr {50 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set tie_reach  [expr {100 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set tie_splits 0
 
+# Some SRAM address inputs carry 11 to 13 um2 of the macro's own Metal2 with
+# no gate below Metal3. Joined on Metal2 to other tied pins, that metal
+# counts against a single neighbour's gate and breaks the antenna ratio, so
+# each such pin gets a tie of its own.
+set floating_pins {}
+set pins_file [open $build_dir/macro_pins.tsv]
+while {[gets $pins_file line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign [split $line \t] macro pin metal gate
+    if {$gate == 0} { dict set floating_pins $macro/$pin $metal }
+}
+close $pins_file
+puts "Macro inputs without a gate below Metal3: [dict size $floating_pins]"
+
 proc tie_groups {loads} {
     set groups {}
     set group  {}
@@ -58,15 +72,22 @@ proc split_ties {master_name port} {
         set net [[$tie findITerm $port] getNet]
         if {$net eq "NULL"} continue
 
-        set loads {}
+        set loads  {}
+        set single {}
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] eq $tie} continue
             lassign [$iterm getAvgXY] found x y
-            lappend loads [list [expr {$y / $::tie_band}] $x $y $iterm]
+            set load [list [expr {$y / $::tie_band}] $x $y $iterm]
+            set pin  [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $::floating_pins $pin]} {
+                lappend single [list $load]
+            } else {
+                lappend loads $load
+            }
         }
-        if {[llength $loads] <= $::tie_loads} continue
+        if {[llength $loads] <= $::tie_loads && ![llength $single]} continue
 
-        set groups [tie_groups $loads]
+        set groups [concat [tie_groups $loads] $single]
         place_at_centre $tie [lindex $groups 0]
         foreach group [lrange $groups 1 end] {
             set copy     [odb::dbInst_create $block $master tie_split_$::tie_splits]
