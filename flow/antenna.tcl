@@ -103,7 +103,16 @@ proc split_antenna_nets {violators} {
         }
         set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
         set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
-        insert_buffer -net [get_nets $name] -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_2 \
+
+        # Names hold escaped brackets, which get_pins matches only one name
+        # at a time. Given the whole list, it finds no pin and only warns.
+        set load_pins {}
+        foreach pin $pins {
+            set load_pin [get_pins -quiet $pin]
+            if {[llength $load_pin] != 1} { error "antenna net $name: no timing pin $pin" }
+            lappend load_pins $load_pin
+        }
+        insert_buffer -net [get_nets $name] -load_pins $load_pins -buffer_cell sg13g2_buf_2 \
             -location [list $x $y] -buffer_name antenna_split_ -net_name antenna_split_net_
         puts [format "  %-24s split at (%.1f, %.1f) for %s" $name $x $y [join $pins " "]]
         incr count

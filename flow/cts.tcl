@@ -222,7 +222,13 @@ foreach net [$block getNets] {
         set group [lrange $loads $first [expr {$first + $size - 1}]]
         set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / [llength $group] / double($dbu)}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] / double($dbu)}]
-        insert_buffer -buffer_cell $master -load_pins [get_pins [lmap load $group { lindex $load 2 }]] \
+        set load_pins {}
+        foreach load $group {
+            set load_pin [get_pins -quiet [lindex $load 2]]
+            if {[llength $load_pin] != 1} { error "clock net [$net getName]: no timing pin [lindex $load 2]" }
+            lappend load_pins $load_pin
+        }
+        insert_buffer -buffer_cell $master -load_pins $load_pins \
             -location [list $x $y] -buffer_name clkbuf_split_ -net_name clknet_split_
     }
     puts "Split [$net getName]: [llength $loads] loads in $groups groups"
