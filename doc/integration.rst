@@ -75,7 +75,7 @@ clock generator must keep the two in phase at the block's pins within the
 insertion-delay difference that the block's timing views state.
 
 The table below gives the insertion delay of the base revision as built in
-run r34 (release 1.2), at the slow and fast corners, as ``make
+run r39, at the slow and fast corners, as ``make
 clock-report`` measures it with each corner's hand-off SPEF in the functional
 mode. Each arrival is the latency from the clock port to a clock pin, midway
 between its early and late arrival. The ``clk`` registers include the lockup
@@ -84,19 +84,19 @@ latch and the spare flip-flops.
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4788)    2.799 ns  3.043 ns   3.446 ns  1.230 ns  1.366 ns   1.603 ns
-``clk`` SRAM pins (24)      2.273 ns  2.328 ns   2.491 ns  1.003 ns  1.035 ns   1.157 ns
-``axi_clk`` registers (63)  2.804 ns  2.876 ns   2.958 ns  1.190 ns  1.222 ns   1.260 ns
+``clk`` registers (4788)    2.763 ns  2.924 ns   3.193 ns  1.203 ns  1.302 ns   1.479 ns
+``clk`` SRAM pins (24)      2.131 ns  2.226 ns   2.333 ns  0.924 ns  0.976 ns   1.047 ns
+``axi_clk`` registers (63)  2.788 ns  2.829 ns   2.861 ns  1.162 ns  1.184 ns   1.208 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
-No SRAM is clocked by ``axi_clk``. The SRAMs are clocked about 0.72 ns
+No SRAM is clocked by ``axi_clk``. The SRAMs are clocked about 0.70 ns
 (slow) ahead of the registers of ``clk`` on purpose, for the hold of their
 inputs (specification, section 8.1). The skew between the earliest and the
-latest register is 0.646 ns (slow) and 0.372 ns (fast) on ``clk``. The mean
-arrival at the registers of ``clk`` is 0.167 ns (slow) and 0.144 ns (fast)
-later than that of ``axi_clk``. The ``clk`` tree has 1,371 cells (38,017 um2)
-and the ``axi_clk`` tree 65 (1,947 um2), and hold repair placed 719 hold cells
-(``hold*``) with 11,741 um2 of cell area.
+latest register is 0.430 ns (slow) and 0.276 ns (fast) on ``clk``. The mean
+arrival at the registers of ``clk`` is 0.095 ns (slow) and 0.118 ns (fast)
+later than that of ``axi_clk``. The ``clk`` tree has 1,387 cells (38,598 um2)
+and the ``axi_clk`` tree 68 (1,889 um2), and hold repair placed 620 hold cells
+(``hold*``) with 10,124 um2 of cell area.
 
 The final revision's trees, from the same run and script with
 ``BUILD=build/final``, are given in the next table.
@@ -104,16 +104,16 @@ The final revision's trees, from the same run and script with
 ==========================  ========  =========  ========  ========  =========  ========
 Sinks (count)               Slow min  Slow mean  Slow max  Fast min  Fast mean  Fast max
 ==========================  ========  =========  ========  ========  =========  ========
-``clk`` registers (4898)    2.725 ns  2.900 ns   3.210 ns  1.210 ns  1.287 ns   1.465 ns
-``clk`` SRAM pins (24)      2.160 ns  2.266 ns   2.335 ns  0.965 ns  1.006 ns   1.034 ns
-``axi_clk`` registers (81)  2.691 ns  2.774 ns   2.827 ns  1.149 ns  1.181 ns   1.207 ns
+``clk`` registers (4898)    2.754 ns  2.933 ns   3.368 ns  1.213 ns  1.317 ns   1.607 ns
+``clk`` SRAM pins (24)      2.158 ns  2.262 ns   2.452 ns  0.946 ns  1.005 ns   1.164 ns
+``axi_clk`` registers (81)  2.719 ns  2.836 ns   2.943 ns  1.154 ns  1.203 ns   1.246 ns
 ==========================  ========  =========  ========  ========  =========  ========
 
-Its ``clk`` skew is 0.485 ns (slow) and 0.255 ns (fast), ``clk`` arrives
-0.126 ns (slow) and 0.106 ns (fast) after ``axi_clk``, its trees have 1,393
-and 67 cells (38,315 and 2,103 um2), and hold repair placed 671 hold cells
-with 10,955 um2 of cell area. The SRAMs lead the registers' mean by about
-0.63 ns (slow).
+Its ``clk`` skew is 0.613 ns (slow) and 0.395 ns (fast), ``clk`` arrives
+0.097 ns (slow) and 0.114 ns (fast) after ``axi_clk``, its trees have 1,392
+and 71 cells (38,571 and 2,141 um2), and hold repair placed 772 hold cells
+with 12,605 um2 of cell area. The SRAMs lead the registers' mean by about
+0.67 ns (slow).
 
 Both resets are active low and may change at any time. Each is synchronized
 inside the block. Each reset acts at the second edge of its own clock, so both
@@ -127,9 +127,9 @@ The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and
 ``VSS``. The chip's grid connects to them from TopMetal2, which the block
 leaves empty. The static IR-drop limit is 3% for each rail, and the drop
 inside the block is part of the chip's budget, since the drops of the levels
-add. Sign-off read 0.12% in the base and 0.13% in the final revision in run
-r34, with the block's own pins as ideal feeds and the power of the sustained
-workload at the typical corner (145.1 and 146.0 mW), so the figure is an
+add. Sign-off read 0.09% in the base and 0.11% in the final revision in run
+r39, with the block's own pins as ideal feeds and the power of the sustained
+workload at the typical corner (145.2 and 146.2 mW), so the figure is an
 estimate of the block's share only.
 
 5 Test
@@ -147,7 +147,7 @@ tied off inside the block.
 ``make handoff`` writes the views of a build from its final database. The
 base revision's views are in ``build/flow/handoff/`` and the final
 revision's, built with ``BUILD=build/final``, in ``build/final/handoff/``.
-Both sets were written from run r34's signed-off builds. Both folders hold
+Both sets were written from run r39's builds. Both folders hold
 the files listed in the table below.
 
 =========================  ==========================================================  ==========================

@@ -892,6 +892,17 @@ idle macro diode within reach where there is one. A diode beside a gate in
 the densest channels can find its nearest free site up to about 30 um off,
 and one farther than 40 um from its pin after legalization stops the stage.
 
+Tied macro inputs share a tie cell, eight to a tie, and the router often
+joins neighbouring pins of one tie net on Metal2. Every input pin of the
+three macros reaches a gate on Metal2 except ``ADDR[2]`` and ``ADDR[3]`` of
+each port and their BIST twins, whose 10.7 to 13.1 um2 of Metal2 reaches its
+gates only through Metal3. Joined on Metal2 to a neighbour, that metal counts
+against the neighbour's gate of 0.20 um2 alone, so each tied pin of this kind
+has a tie of its own (48 in all). Any group of the other pins joined on
+Metal2 stays near the highest single pin's ratio of 81 (``BIST_ADDR[7]``).
+``flow/macro_pins.py`` reads each input's Metal2 and gate area from the
+macros' layouts at build time, and the place stage groups the ties by it.
+
 ``make antenna-deck`` checks the final GDS with a run-time copy of the kit's
 antenna deck in which a diode or driver protects a gate only on the layers at
 and above the one that joins it. A gate over a metal layer's limit of 200 by

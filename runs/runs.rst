@@ -384,6 +384,26 @@ stage does not give.
      - 0
      - 0
      - 590,623
+   * - r38
+     - ``897e958``
+     - sign-off with a tie of its own for each floating SRAM input; base and stepping passed every check but the record, no strict antenna marker; the final revision's route stage stopped on an antenna split buffer that found no pin
+     - 2,075 x 1,445 die
+     - +0.205
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 593,303
+   * - r39
+     - ``72da5c5``
+     - sign-off of both revisions and the stepping from the clock stage; every check passed but the record (renewed with ``--record``); strict antenna deck passed all three
+     - 2,075 x 1,445 die
+     - +0.205
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 593,303
 
 Records:
 
@@ -404,3 +424,4 @@ Records:
 * ``r31_r32_stepping.rst``: stepping 1 on release 1.2's base and the release runs r32 and r33
 * ``r34_r35_scan_checks.rst``: release 1.2 rebuilt on a new machine, scan chains held in CI
 * ``r36_r37_macro_diodes.rst``: antenna diodes at the SRAM pins, strict antenna deck, chain ends on the free tree
+* ``r38_r39_tie_pins.rst``: ties of their own for floating SRAM inputs, antenna split buffer lookup

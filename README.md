@@ -8,36 +8,46 @@ block's class, its region's depth bit and its region's two layer vectors to
 the interpolator. It is one flat hardened block in IHP SG13G2 at 115 MHz, with
 14 SRAM macros.
 
-![Base revision (run r36): macros, stage regions and cell density](runs/layout.png)
+![Base revision (run r39): macros, stage regions and cell density](runs/layout.png)
 
 ## Status
 
-Every SRAM input and every gate that an SRAM drives now has an antenna diode
-of its own beside it (specification, section 11.7), 2,242 in the base and
-2,233 in the final revision (run r37), placed into strips that global placement keeps free beside the macro pin
-edges. The SRAM abstracts understate the metal on their pins, so the
-router's antenna check passed nets that broke the kit's rule in the GDS of
-release 1.2. `make antenna-deck` now checks each revision's GDS with a copy
-of the kit's antenna deck that counts a diode or driver only from the metal
-that joins it, and fails on any gate more than 10% over the limit of 200.
-Each scan chain now also begins and ends on a flip-flop of the free clock
-tree (specification, section 8.4), after a trial run, r36, had ended a chain
-on a statistics register 0.532 ns after the port registers' mean.
+Every SRAM input and every gate that an SRAM drives has an antenna diode of
+its own beside it (specification, section 11.7), 2,283 in the base and
+2,277 in the final revision (run r39), placed into strips that global
+placement keeps free beside the macro pin edges. The SRAM abstracts
+understate the metal on their pins, so the router's antenna check passed
+nets that broke the kit's rule in the GDS of release 1.2. `make
+antenna-deck` checks each revision's GDS with a copy of the kit's antenna
+deck that counts a diode or driver only from the metal that joins it, and
+fails on any gate more than 10% over the limit of 200. Each scan chain
+begins and ends on a flip-flop of the free clock tree (specification,
+section 8.4).
 
-Run r37 (`make signoff THREADS=8` at `26bc641`, with `a384b86`, which
-changes only the stepping's route script, in the checkout before the
-stepping began) built both revisions and the stepping. Every sign-off check
-of all three passed but the record, whose figures the change moved; `signoff
-run --record` on r37's builds then gave SIGNOFF PASS on each and wrote the
-new figures to `runs/signoff.csv`, and `signoff run` at `19af180` on the
-same builds gave SIGNOFF PASS on the base (30 checks), the final revision
-(31) and the stepping (31). The final revision's strict antenna check
-passed (two ordinary gates at 200.4 stand). The base's, and so the
-stepping's, failed on two gates inside stage 1's line buffers at 223.2 and
-225.0, where a tie net joins several tied macro pins by Metal2 and the
-diode is joined through Metal3, so `make signoff` exited 1 and the item
-stands in `signoff/pending`. The records are in
-`runs/r36_r37_macro_diodes.rst`. The release 1.2 sections below give that
+Run r37's base failed that deck on two gates inside stage 1's line buffers
+(223.2 and 225.0). The macros' own layouts show why: `ADDR[2]` and
+`ADDR[3]` of each port, and their BIST twins, carry 10.7 to 13.1 um2 of
+Metal2 that reaches no gate below Metal3, and a tie net that joined such
+pins to a neighbour on Metal2 charged all of it to the neighbour's one gate.
+Each of these pins now has a tie of its own when it is tied (48 ties), from
+a table that `flow/macro_pins.py` reads out of the macros' layouts. Run r38
+(`make signoff THREADS=8` at `897e958`) then passed every sign-off check of
+the base and the stepping but the record, with no antenna marker at all,
+and stopped in the final revision's route stage, where the antenna split
+buffer, the last remedy after five diode rounds, found no pin by its
+escaped name. That lookup is fixed at `72da5c5`.
+
+Run r39 (`make signoff THREADS=8` at `72da5c5`, in r38's build folder, so
+both revisions ran again from the clock stage) passed every sign-off check
+of the base (29), the final revision (30) and the stepping (30) but the
+record, whose figures the new ties moved, and every project script. The
+strict antenna deck passed all three: no gate over 200 in the base and the
+stepping, and six gates of the final revision at 200.1 to 201.2, which
+stand. `signoff run --record` on the builds of r38 (base, stepping; r39's
+figures are equal) and r39 (final revision) wrote the new figures to
+`runs/signoff.csv`, and `signoff run` at the record commit on r39's builds
+gave SIGNOFF PASS on all three. The records are in
+`runs/r38_r39_tie_pins.rst`. The release 1.2 sections below give that
 release as it was signed off.
 
 Release 1.2 adds 46 groups of spare cells to both revisions (598 cells,
@@ -111,43 +121,42 @@ judged flat.
 
 ## Targets and results
 
-The table below holds each target of the specification against run r37
-(`make signoff` at `26bc641`, the stepping at `a384b86`), for the base and
-the final revision, read by `signoff` unless a row names one of the
-project's own scripts. Rows that r37 did not measure give run r30's figure
-and say so. Stepping 1 keeps the base's cells; its own figures are in the
-release 1.2 table below.
+The table below holds each target of the specification against run r39
+(`make signoff` at `72da5c5`), for the base and the final revision, read by
+`signoff` unless a row names one of the project's own scripts. Stepping 1
+keeps the base's cells; its own figures are in the release 1.2 table below
+and in `runs/r38_r39_tie_pins.rst`.
 
-| Target | Specification | Base (r37) | Final revision (r37) | Met |
+| Target | Specification | Base (r39) | Final revision (r39) | Met |
 |---|---|---|---|---|
-| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.182 ns | +0.118 ns | yes |
-| Hold, all corners | 0 ns or better | +0.087 / +0.082 / +0.064 ns (slow, typical, fast) | +0.138 / +0.097 / +0.060 ns | yes |
+| Clock `clk`, slow corner | 8.695 ns (115 MHz) | setup slack +0.205 ns | +0.185 ns | yes |
+| Hold, all corners | 0 ns or better | +0.103 / +0.079 / +0.053 ns (slow, typical, fast) | +0.129 / +0.094 / +0.059 ns | yes |
 | Uncertainty | 260 ps setup, 50 ps hold | as specified in both SDC modes | same | yes |
-| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.70 ns; 8 chains flushed | +18.52 ns; 8 chains flushed | yes |
-| Clock trees within | 200 ps of each other | 68 ps (slow, sign-off's mean arrivals); 166 ps in r30 (`make clock-report`) | 91 ps (slow, sign-off's mean arrivals); 126 ps in r30 | yes |
-| Port registers | within 0.5 ns of the mean arrival | 0.131 ns | 0.147 ns | yes |
-| Clock slew | 150 ps at typical | 58 ps | 91 ps | yes |
+| Modes | `func`, `shift` (25 MHz, 8 chains) | shift setup +18.71 ns; 8 chains flushed | +18.66 ns; 8 chains flushed | yes |
+| Clock trees within | 200 ps of each other | 95 ps (slow, sign-off's mean arrivals and `make clock-report`) | 97 ps | yes |
+| Port registers | within 0.5 ns of the mean arrival | 0.148 ns | 0.162 ns | yes |
+| Clock slew | 150 ps at typical | 58 ps | 96 ps | yes |
 | Field accepted | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
 | Field period | 129,600 cycles | 129,600 (`test=workload`) | 129,600 | yes |
 | Outline | about 1.4 : 1, at most 3,000,000 um2 | 2,075.04 x 1,444.98 um, 1.436 : 1, 2,998,391 um2 | same, frozen | yes |
-| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 53.7% routed (`check_floorplan.tcl`) | 55.8% | yes |
-| Stage regions | at most 65% in the final revision | 60.8 to 62.5% with the final revision's share | 56.6 to 58.1% (`make final-regions`) | yes |
+| Utilization (plan's rule) | 51% at RTL freeze; near 55% with the drop | 51.4% of the frozen cell area; 53.9% routed (`check_floorplan.tcl`) | 55.8% | yes |
+| Stage regions | at most 65% in the final revision | 61.0 to 62.7% with the final revision's share | 56.8 to 58.0% (`make final-regions`) | yes |
 | Keep-out 200 x 200 um | nothing inside | no shape (`check_keepout.py`) | no shape | yes |
 | Pins | vectors west, labels east, bus, clocks and scan north | as specified (`check_floorplan.tcl`) | frozen, 0 changes | yes |
 | Routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | Metal2 to Metal5; TopMetal2 empty | same | yes |
 | Antennas (router's check) | none | 0 nets | 0 nets | yes |
-| Antennas (kit's deck, strict copy, `make antenna-deck`) | ratio 200, 10% may stand | 4 gates standing (200.4, 200.7), 2 failing (223.2, 225.0, tie nets of stage 1's line buffers) | 2 gates standing (200.4), none failing | base no, final yes |
+| Antennas (kit's deck, strict copy, `make antenna-deck`) | ratio 200, 10% may stand | no gate over 200 | 6 gates standing (200.1 to 201.2), none failing | yes |
 | Static IR drop | 3% per rail | 0.09% (block pins as feeds, estimate) | 0.11% (estimate) | yes |
 | DRC, LVS | clean | 0 markers; LVS matches | 0 markers; LVS matches | yes |
-| Cells | about 29,000 | 34,094 placed (598 spares, 2,633 diodes), 26,303 after synthesis | 35,715 placed (598 spares, 2,590 diodes), 27,578 after synthesis | near |
+| Cells | about 29,000 | 34,300 placed (598 spares, 2,658 diodes), 26,303 after synthesis | 35,768 placed (598 spares, 2,632 diodes), 27,578 after synthesis | near |
 | SRAM macros | 14 | 14 | 14 | yes |
 | Power (workload, typical) | none | 145.2 mW, 91.0 mW in macros | 146.2 mW, 91.0 mW in macros | -- |
 
 The drop's cost, from the same run: 27,578 cells after synthesis against
-26,303 (+1,275), 35,715 placed against 34,094, 613,340 um2 of standard cells
-against 590,623 (+3.8%; sign-off's drop figure against the freeze's 566,055
-um2 is 47,285 um2), 55.8% of the free area by the plan's rule, and the
-decision loop's worst slack at the slow corner 4.975 ns against 4.757 ns on
+26,303 (+1,275), 35,768 placed against 34,300, 613,247 um2 of standard cells
+against 593,303 (+3.4%; sign-off's drop figure against the freeze's 566,055
+um2 is 47,192 um2), 55.8% of the free area by the plan's rule, and the
+decision loop's worst slack at the slow corner 5.029 ns against 4.683 ns on
 the extracted final databases (`make loop-slack`).
 
 Release 1.2 set targets of its own, against release 1.1 (run r24). Hold
@@ -183,17 +192,17 @@ The items below were found by the mutant runs, a review or reasoning.
 | Revision 2: a region beyond `DIST_MAX` | unreliable blocks never enter the statistics, so such a region never learns its motion; software keeps the limit at 4,095 until the table has settled (specification, section 5.1) |
 | Global router and turned line buffers | its overflow over those macros is counted apart, and its detours for rerouted nets lengthen them (r13's ECO); the ECO stage now sizes before it buffers |
 | Final revision's corner at `lt0` and the spine | the final revision's first global route still overflows there, by 5 tracks in 4 places in r30 (8 in 7 in r24), which repair's incremental route clears |
-| Clock balance on placement estimates | the delay cells are set before routing; the base's estimate read 0.273 ns and the routed skew 0.455 ns in r24, and its routed skew 0.646 ns in r30, against the target of 0.35 ns |
+| Clock balance on placement estimates | the delay cells are set before routing; the base's estimate read 0.273 ns and the routed skew 0.455 ns in r24, its routed skew 0.646 ns in r30 and 0.430 ns in r39, and the final revision's 0.613 ns in r39, against the target of 0.35 ns |
 | SRAM clock leaves | each SRAM leaf buffer (`sg13g2_buf_16`) is hung on its tap after the balance, which adds its input load to the tap's other branches unbalanced, and its long output wire costs clock power (the base's clock power rose by 0.57 mW) |
 | Scan order after the tree | a scan link that setup repair had put behind a buffer is joined to the flip-flop's output again, and its buffer removed (6 in the trials); the cell column of the chain file is written by the clock stage, so a flip-flop resized later (23 in r30's base) keeps its old master there, which the scan simulation counts but does not fail |
-| Antenna split buffers | the last antenna remedy, a buffer before a gate, finds its pin through timing queries, which miss a pin whose name holds escaped brackets; the route stage then stops on the violation left (never reached in a release run) |
+| Antenna split buffers | the last antenna remedy, a buffer before a gate, is reached only where five diode rounds leave a net (once, in the final revision of run r38, whose lookup of escaped pin names then failed and stopped the stage; fixed at `72da5c5`); the split buffer shortens the gate's wire but is not checked further than the two diode rounds after it |
 | Spare groups and the clock tree | the tree's estimate at global route moved with every placement of the groups (skew 0.57 ns in r24, 1.03 ns with the groups on the channels' centre lines, 0.75 ns 25 um off them, 0.97 ns with the spare flip-flops hung on leaves after the tree), and hold cells and area followed it |
 | Stepping's route | the router drops the regular wires of nets that it treats as special, and stopped in its access-point update when it routed in a session read from the database, so the stage routes in a session read from DEF, with every other net copied into special wiring, and writes the routed nets' wires into revision 1's database itself; the copy must keep each box's shape type (type NONE is read 0.1 um longer at both ends) and the router's patches, which the wire iterator passes over, so a wire kind that the copy misses would again show first at sign-off's routing check (runs/r31_r32_stepping.rst) |
 | Stepping's branches | a net that only gains pins keeps its wire and is joined by a branch on Metal3 or higher; a net that loses a pin (the groups' tie nets, the rewired read data) is routed again whole, and in crowded rows such a net may find no clean access among wires that may not move |
 | `LABEL_STALL` clear | the clear request is decoded from register-file flip-flops without a register and crosses to the `clk` flip-flop at the output port over about 2 mm of spare gates, two spare buffers and wire; it is timed as a synchronous path of one `clk` period (stage timing: +3.1 ns or more on the change's paths, r31) |
 | Stepping's testbench | a read of `STATUS` within two `clk` edges of a change of `LABEL_STALL` accepts either value of bit 3; the sweep of one stall edge round the clearing write checks every edge exactly |
 | Repeatability | two builds on one machine at one thread count (r18, r21) differed by 52 bytes in the global-route database, with equal logs and figures; r30 and r32, from commits whose flow files are equal, gave final databases of both revisions equal byte for byte; r34, on another machine, rebuilt the base byte for byte, and the final revision with other bytes from global route on but equal figures, so a rebuild is judged by its figures and checks, not by database sums |
-| Diodes at turned line buffers | a diode beside a pin on a turned line buffer is joined through Metal3, since Metal2 runs along that edge, so at Metal2 a pin carries the macro's own Metal2; where a tie net joins several tied pins by Metal2 the strict deck finds one gate over the allowance (223.2 and 225.0 in r37's base, listed in `signoff/pending`) |
+| Diodes at turned line buffers | a diode beside a pin on a turned line buffer is joined through Metal3, since Metal2 runs along that edge, so at Metal2 the macro's own metal on a pin is weighed against that pin's gates alone; that holds within the limit for every macro input that reaches a gate on Metal2 (at most 81), and the 16 kinds of input that do not (`ADDR[2]`, `ADDR[3]` and their BIST twins) get a tie of their own when tied; a functional net that joined such a pin on Metal2 to another gate, with its diode joined higher, would again charge that gate with the pin's metal, which only the strict deck would show |
 | Strict antenna allowance | the deck and the router's check measure wire area differently (199.4 against 200.1 on one net), so a gate up to 10% over the limit stands in `make antenna-deck` and is listed |
 | Diode strips | the strips take about 40,000 um2 from global placement until the diodes go in, and where a spare group stands in a strip's row the next row is kept free round it |
 | Hold repair on routed nets | repair reads a net that it has touched on estimated wires and can call an endpoint fixed without keeping a cell; the ECO stage pads such endpoints with a delay cell (one in the base in r24) |
@@ -246,7 +255,8 @@ these rules failing on a copy of that database with one known fault.
 deck failing an inverter input under a bare Metal2 plate and under a plate
 whose diode is joined only through Metal3, and passing one whose diode is
 joined through Via1 (14 seconds). CI passed in 11 minutes 40 seconds on
-commit `911d2a1`.
+commit `911d2a1`, and in 19 minutes 41 seconds on `f6297e9` at a lower
+priority beside three sign-off runs.
 
 `make signoff` rebuilds every stage from synthesis to GDS, the ECO stage
 included, for the base and for the final revision, whose flow runs beside
@@ -278,7 +288,7 @@ mask-diff-demo` show those reports failing on a database with one spare
 group removed and on a GDS with one cell moved. `make pictures`, `make
 spare-picture` and `make nets-picture` draw a build's layout picture, clock
 tree, spare groups and listed nets. The pictures in `runs/` from this
-release are `layout.png` (base of r30, above), `spare_groups.png` (base of
+release are `layout.png` (base of r39, above), `spare_groups.png` (base of
 r30), `r31_stepping_nets.png` (stepping 1's changed nets and the spare
 groups in use, run r31) and `r26_m4_stepping_nets.png` (the changed nets on
 trial r26's base).
