@@ -109,9 +109,11 @@ so did the stepping's. The final revision's route stage again left
 Every sign-off check of the base, the final revision and the stepping
 passed but the record, and every project script passed. ``signoff run
 --record`` on r38's base and stepping (whose figures r39 repeats) and on
-r39's final revision wrote ``runs/signoff.csv``. The strict deck found no
-gate over 200 in the base and the stepping, and six in the final revision,
-all within the allowance:
+r39's final revision wrote ``runs/signoff.csv`` (``f6297e9``), and
+``signoff run`` at that commit on r39's builds gave SIGNOFF PASS on the base
+(30 checks), the final revision (31) and the stepping (31). The strict deck
+found no gate over 200 in the base and the stepping, and six in the final
+revision, all within the allowance:
 
 ::
 
