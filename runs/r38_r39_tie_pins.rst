@@ -148,3 +148,14 @@ remain over the target of 534 and the clock skew over 0.35 ns in both
 revisions (``signoff/pending``). The pictures ``layout.png``,
 ``layout_final.png``, ``clock_base.png`` and ``clock_final.png`` in
 ``runs/`` come from r39.
+
+5 Run r40
+=========
+
+Run r40 is ``make signoff THREADS=8`` at ``bade1fc``, which holds the new
+record, in r39's build folder. Every stage of both revisions and the
+stepping found its inputs unchanged, and the checks ran again: SIGNOFF PASS
+on the base (30 checks), the final revision (31) and the stepping (31),
+every project script and the strict antenna deck passing on all three, and
+``make signoff`` exited 0 after 34 minutes.
+

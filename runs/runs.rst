@@ -404,6 +404,16 @@ stage does not give.
      - 0
      - 0
      - 593,303
+   * - r40
+     - ``bade1fc``
+     - ``make signoff`` in r39's build folder with the new record, every stage unchanged; SIGNOFF PASS on both revisions and the stepping, exit 0
+     - 2,075 x 1,445 die
+     - +0.205
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 593,303
 
 Records:
 

@@ -46,7 +46,11 @@ stepping, and six gates of the final revision at 200.1 to 201.2, which
 stand. `signoff run --record` on the builds of r38 (base, stepping; r39's
 figures are equal) and r39 (final revision) wrote the new figures to
 `runs/signoff.csv`, and `signoff run` at the record commit on r39's builds
-gave SIGNOFF PASS on all three. The records are in
+gave SIGNOFF PASS on all three. Run r40, `make signoff THREADS=8` at
+`bade1fc` in r39's build folder, found every stage unchanged and gave
+SIGNOFF PASS on the base (30 checks), the final revision (31) and the
+stepping (31), with every project script and the strict antenna deck
+passing, and exited 0 in 34 minutes. The records are in
 `runs/r38_r39_tie_pins.rst`. The release 1.2 sections below give that
 release as it was signed off.
 
